@@ -1,0 +1,388 @@
+Specification
+=============
+
+The SRU is a super-resolution upscaler for the main video plane of a 4K
+display processor. It takes 1080p luma, runs it through a small
+depthwise-separable CNN, and adds the CNN's residual to a cubic 2x upscale of
+the same luma. It is one flat hard macro in ASAP7, clocked at 1.4 GHz
+(714 ps), with fourteen fakeram7_256x256 SRAMs at ``LAYERS = 3``. What is
+seen at the ports, the register map and the arithmetic are given in the
+interface description. This document gives the design behind them: the data
+flow, the units and their streams, the memories, the pipeline and its
+latency budget, clocks and reset, test, the floorplan and the main sizes.
+
+Data flow
+---------
+
+The block accepts at most one input pixel every eight cycles, called a slot,
+and returns one 2x2 output block per input pixel. Every layer has a slot
+sequencer of its own and works through the raster of its output positions,
+one position per slot. A line boundary costs no slot. Data moves from the
+west edge to the east edge.
+
+===================================  ==================================================  =======================
+Unit                                 Work in each slot                                   Storage
+===================================  ==================================================  =======================
+Input link (``sru_input_link``)      Registers the word, routes pixels to the luma       Input register, width,
+                                     store and configuration writes to the               framing state
+                                     configuration bus, queues one acknowledgment per
+                                     configuration word, pads a short last row
+Luma store (``sru_luma_store``)      Reads one word per four columns, builds the         2 SRAMs
+                                     first layer's 3-row column and the cubic's 5-row
+                                     column, writes the incoming row back
+First layer (``sru_first_layer``)    3x3 convolution from luma to eight channels, one    Window, 72 weights,
+                                     channel per cycle from nine 10x8-bit multipliers    8 biases
+Depthwise-separable layer            3x3 depthwise filter, one channel per cycle from    4 SRAMs, window,
+(``sru_ds_layer``), ``LAYERS``       nine 8x8-bit multipliers, broadcast to eight        72 + 64 weights,
+copies                               pointwise lanes that multiply and accumulate in     16 biases
+                                     one cycle
+Output layer (``sru_output_layer``)  Four lanes take the last layer's eight channels     32 weights, 4 biases
+                                     one per cycle and give four residuals
+Cubic interpolator (``sru_cubic``)   Vertical pass at the luma store's column, FIFO of   Vertical FIFO
+                                     vertical results, horizontal pass, residual add
+                                     and limit
+Output link (``sru_output_link``)    Block FIFO with room for every block in flight,     Block FIFO,
+                                     acknowledgments merged with blocks, output          acknowledgment queue
+                                     register
+===================================  ==================================================  =======================
+
+``LAYERS`` is a parameter of ``sru`` from 1 to 3, set to 3.
+
+Streams between units
+---------------------
+
+All streams carry their position implicitly in raster order, with two flags:
+``last_col`` on the element of column ``W - 1`` and ``last_row`` on every
+element of the stream's last row. A unit that starts a frame knows ``W`` from
+the width register, which cannot change inside a frame. The luma store learns
+the last input row from the pixel flagged ``end_frame``, and every later
+stream marks its own last row with ``last_row``.
+
+=======================  =========================  ================================================  ============
+Stream                   From, to                   Signals                                           Control
+=======================  =========================  ================================================  ============
+Configuration bus        input link, every stage    ``cfg_valid``, ``cfg_addr[11:0]``,                pulse
+                                                    ``cfg_data[15:0]``, ``cfg_width[10:0]``
+Pixels                   input link, luma store     ``pix_valid``, ``pix_luma[9:0]``,                 valid/ready
+                                                    ``pix_last_col``, ``pix_end_frame``,
+                                                    ``pix_ready``
+First-layer columns      luma store, first layer    ``l1col_valid``, ``l1col_data[29:0]``,            valid/ready
+                                                    ``l1col_last_col``, ``l1col_last_row``,
+                                                    ``l1col_ready``
+Vertical columns         luma store, cubic          ``vcol_valid``, ``vcol_rows[49:0]``,              valid/ready
+                                                    ``vcol_last_col``, ``vcol_last_row``,
+                                                    ``vcol_ready``
+Feature beats            first layer or layer k-1,  ``beat_valid``, ``beat_data[63:0]``,              credit
+                         layer k or output layer    ``beat_last_col``, ``beat_last_row``,
+                                                    ``beat_credit``
+Residuals                output layer, cubic        ``res_valid``, ``res_data[39:0]``,                fixed
+                                                    ``res_last_col``, ``res_last_row``                latency
+Blocks                   cubic, output link         ``blk_valid``, ``blk_data[41:0]``,                credit
+                                                    ``blk_last``, ``blk_credit``
+Acknowledgments          input link, output link    ``ack_valid``, ``ack_data[29:0]``,                room flag
+                                                    ``ack_room``
+Frame done               output link, input link    ``frame_done``                                    pulse
+=======================  =========================  ================================================  ============
+
+The configuration bus carries only writes that are applied: the input link
+checks the address and value, and each stage decodes its own addresses. A
+first-layer column holds window rows ``y - 1``, ``y`` and ``y + 1`` of the
+first layer's output row ``y`` in bits 9:0, 19:10 and 29:20, already
+replicated at the top and bottom of the frame. A vertical column holds input
+rows ``Y - 2`` to ``Y + 2`` for the cubic's output row ``Y``, row ``Y - 2``
+in bits 9:0, also replicated. A feature beat holds eight 8-bit channels,
+channel ``c`` in bits ``8c + 7 .. 8c``. A residual holds ``r0`` to ``r3`` as
+10-bit two's complement values, ``r0`` in bits 9:0. A block holds the four
+output pixels in bits 39:0, the line flag in bit 40 and the frame flag in
+bit 41, and ``blk_last`` marks the frame's last block.
+
+On a credit stream the consumer has an input FIFO of ``DEPTH`` entries and
+returns one ``beat_credit`` (or ``blk_credit``) pulse for each entry that it
+pops. The producer starts a slot whose result will cross the stream only
+while it holds a credit, and spends the credit at the slot's start, so its
+result always finds room. The feature-beat FIFOs are four deep and the block
+FIFO eight, because a credit returns about 20 cycles after it was spent and
+a slot lasts 8.
+
+The output layer and the cubic's add stage have a fixed latency, so the
+residual stream needs no flow control. A residual for ``(x, Y)`` needs the
+vertical columns of ``x - 2 .. x + 2`` of row ``Y``. These are always in the
+vertical FIFO by then, because column ``x + 2`` of row ``Y`` is built when
+input pixel ``(x + 2, Y + LAYERS + 1)`` enters the luma store, and the
+residual depends on input ``(x + LAYERS + 1, Y + LAYERS + 1)``, which comes
+later. An assertion in the cubic checks this.
+
+Slot sequencing
+---------------
+
+A 3x3 layer's output ``(x, y)`` needs its input at columns ``x-1 .. x+1``
+and rows ``y-1 .. y+1``. The layer keeps its last two input rows in its
+store and receives row ``y + 1`` as it arrives, so it builds one 3-row column
+for each arriving input pixel and a window of three such columns. The window
+sequencer handles its columns as follows.
+
+===============================  ================================================
+Output position                  Columns taken from the column FIFO at the slot
+===============================  ================================================
+``x = 0``                        columns 0 and 1, with column 0 also standing for
+                                 column -1
+``0 < x < W - 1``                column ``x + 1``
+``x = W - 1``                    none, column ``W - 1`` stands for column ``W``
+===============================  ================================================
+
+A slot starts when its columns are in the column FIFO, the compute pipeline
+took its last slot at least eight cycles earlier, and the stream behind
+holds a credit. The window is copied into a snapshot at the slot's start, and
+the compute pipeline reads the snapshot one channel per cycle for eight
+cycles, so the next slot can load the window while the current one computes.
+A layer therefore finishes a line without waiting for the next line's first
+pixel, and the slot of ``x = W - 1`` overlaps the arrival of the next row's
+column 0.
+
+While its first input row arrives a layer only stores it. Its last output
+row, ``y = H - 1``, needs no new input: the store builds those columns from
+the two stored rows, with row ``H - 1`` standing for row ``H``. This is the
+drain, and every layer runs it by itself as soon as its last input row is
+complete. The luma store runs ``LAYERS + 1`` drain rows for the cubic and one
+for the first layer, paced by the room in the vertical FIFO and in the first
+layer's column FIFO.
+
+The input link takes a pixel into the luma store at most once per slot, so
+every layer's output stream is paced at one element per slot or slower and
+the line period seen at every layer is at least ``8 W`` cycles.
+
+Stages
+------
+
+A 3x3 stage computes one output channel per cycle: channel ``c`` in the
+``c``-th cycle of its slot. Nine multipliers take the window values of channel
+``c`` (the first layer takes the same nine luma values in every cycle) and the
+weights of channel ``c``, an adder tree sums the nine products with the bias,
+and the requantizer rounds, shifts and limits the sum. A pointwise stage has
+one lane for each output channel. Each lane selects its weight for the
+channel in flight ahead of time, multiplies it with the broadcast 8-bit
+channel value, and adds the product to its 24-bit accumulator in one cycle.
+After the eighth channel each lane adds its bias, rounds, shifts and limits,
+and the eight results form one feature beat. The output layer is a pointwise
+stage with four lanes and the limit -512 .. 511.
+
+Each stage's weights, bias and shift are registers of the stage, written from
+the configuration bus behind a clock gate of their own that opens only on a
+write to the stage or in reset.
+
+Luma store
+----------
+
+Each word of a luma SRAM holds four columns of six rows: row ``r`` in field
+``r mod 6`` at bits ``40 (r mod 6) + 10 p + 9 .. 40 (r mod 6) + 10 p`` for
+column ``4 g + p`` of group ``g``. SRAM 0 holds groups 0 to 239 and SRAM 1
+groups 240 to 479, each at address ``g mod 240``. When input pixel
+``(x, r)`` arrives the word of its group has been read, the store builds the
+first layer's column from rows ``r - 2``, ``r - 1`` and ``r`` and the cubic's
+column from rows ``r - LAYERS - 3`` to ``r - LAYERS + 1`` (the incoming row
+included where it applies), and the incoming pixel goes into a packing
+register. After the last column of the group the word is written back with
+field ``r mod 6`` replaced, so the oldest row is read before the incoming row
+overwrites it. The next group's word is read ahead, one read and one write per
+four slots.
+
+Feature store
+-------------
+
+Each depthwise-separable layer stores its last two input rows in row slots A
+(SRAMs 0 and 1) and B (SRAMs 2 and 3). Each word holds four pixels of eight
+channels, pixel ``p`` at bits ``64 p + 63 .. 64 p``, with groups 0 to 239 in
+the first SRAM of a slot and 240 to 479 in the second. The incoming row is
+written into the older slot, four pixels at a time, after the older slot's
+word of that group has been read, and the slots swap roles at each row. Per
+four slots the store reads each slot once and writes once.
+
+SRAM and clock-gate wrappers
+----------------------------
+
+``sru_sram`` holds one fakeram7_256x256 and an integrated clock gate that
+opens only in the SRAM's access cycles and in reset. Its chip enable is held
+low in reset. Its read data is valid only in the cycle after a read and is
+captured there. ``sru_clock_gate`` holds one ICGx1_ASAP7_75t_L, with the
+enable latched while the clock is low and ``scan_en`` as the test enable.
+
+Each layer's datapath registers sit behind a clock gate of the layer, open
+while the layer has a slot in flight, an element arriving or waiting, or is in
+reset, so a stall or blanking stops only the registers that have no work.
+
+Pipeline timing and latency
+---------------------------
+
+The output block for input position ``(x, y)`` must be transferred within
+``(LAYERS + 1) x P + 160`` cycles of the pixel's acceptance, where ``P`` is
+the input line period. Output ``(x, y)`` depends on input
+``(x + LAYERS + 1, y + LAYERS + 1)``, so the look-ahead takes
+``LAYERS + 1`` pixel periods of the 160 cycles: 32 cycles at full rate and
+38 for a 1080p60 source paced evenly at the 148.5 MHz pixel clock
+(9.43 cycles per pixel). The rest is budgeted as follows.
+
+=================================================================  ======
+Part                                                               Cycles
+=================================================================  ======
+Input register to luma store                                       2
+Each 3x3 layer, from its input element's arrival to its output     22
+element's arrival at the next unit (four at ``LAYERS = 3``)
+Output layer, cubic horizontal pass, residual add, block FIFO      28
+and output register
+Margin                                                             4
+Total at ``LAYERS = 3``, with 38 for look-ahead                    160
+=================================================================  ======
+
+The first layer's 22 cycles include the luma store's column build.
+
+Clocks and modes
+----------------
+
+=====  =====  ======  ================================================
+Mode   Clock  Period  Notes
+=====  =====  ======  ================================================
+func   clk    714 ps  ``scan_en`` held at 0 by case analysis
+shift  clk    10 ns   ``scan_en`` free, so shift and slow capture are
+                      both timed
+=====  =====  ======  ================================================
+
+Uncertainty is 20 ps for setup and 8 ps for hold in both modes. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV
+derates and extracted parasitics. The fakeram7_256x256 view is typical-only
+(218 ps clock to output, 50 ps setup and hold at every corner), so it takes
+a 10% derate, and every figure that rests on it is an estimate.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``. It is registered once at the south edge
+and once more in each unit, so the internal reset of every unit follows
+``rst_n`` by two cycles. Every clock gate opens while the internal reset is
+asserted, so every register sees reset edges, and the SRAM enables are held
+low. ``in_ready`` and ``out_valid`` are also gated by ``rst_n`` itself, so no
+transfer completes at an edge where ``rst_n`` is low, and they stay low until
+the internal reset has been released. The minimum assertion of 8 edges covers
+the two register stages, the latch of each clock gate and a reset edge of
+every register, with margin.
+
+Test
+----
+
+Full scan uses 16 chains of balanced length, stitched by placement, and every
+register is on a chain. ASAP7's scan flop (SDFH) has only QN and no reset pin,
+so every register takes the synchronous reset through its data path and the
+chains invert. Every clock gate's test enable is ``scan_en``, so shift reaches
+every register. The scan ports are declared in the RTL with ``scan_out``
+driven low, and are rewired when the chains are stitched.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+=========  =====  ===========  ============  ==================  ======
+Ports      Mode   Input delay  Output delay  Driver              Load
+=========  =====  ===========  ============  ==================  ======
+in_*       func   0 to 285 ps  0 to 285 ps   BUFx2_ASAP7_75t_L   3 fF
+out_*      func   0 to 355 ps  0 to 355 ps   BUFx4_ASAP7_75t_L   10 fF
+rst_n      both   0 to 100 ps                BUFx2_ASAP7_75t_L
+scan_en    shift  0 to 3 ns                  BUFx2_ASAP7_75t_L
+scan_in    shift  0 to 3 ns                  BUFx2_ASAP7_75t_L
+scan_out   shift               0 to 3 ns                         3 fF
+=========  =====  ===========  ============  ==================  ======
+
+Both link budgets leave under 430 ps inside the block, so ``in_data`` and
+``in_valid`` go straight into registers, ``out_ready`` meets only the output
+register's load enable and the block FIFO's pop, and ``in_ready`` and
+``out_valid`` come straight from registers, gated only by ``rst_n``.
+
+``rst_n`` has the longest path: from the south-edge pin to the AND gates at
+``in_ready`` on the west edge and ``out_valid`` on the east edge, about
+400 um of wire. With the 355 ps output budget and 20 ps of uncertainty,
+a 100 ps input budget leaves 239 ps for that wire and one gate, which a
+buffered M5 or M6 route of 400 um meets at SS. The SoC's reset controller
+drives ``rst_n`` from a register beside the macro, so 100 ps is enough for
+it.
+
+In shift mode the tester drives the scan ports at 100 MHz, and 3 ns on each
+side leaves 4 ns for the chain ends, which keep their first and last flops
+near the south edge.
+
+Floorplan
+---------
+
+The starting utilization is (synthesized standard-cell area + macro area) /
+core area = 63%, as OpenROAD's floorplan computes it, and the width is 1.3
+times the height. With 14 x 2,793 um2 of SRAM and an estimated 13,000 um2 of
+cells, the core is about 83,000 um2, or 328 x 252 um. The outline is
+recomputed from the first synthesis and fixed at RTL freeze.
+
+The SRAMs stand in a north row and a south row of seven, each flush with the
+core edge and 84 um tall, so a band about 84 um tall runs through the middle.
+Their pins are all on one 84 um edge on M4, so that edge stays vertical. In
+R0 the read data pins take the lowest 37 um of the edge and the address,
+enables and clock the top 5 um. The north row is placed as R0 or MY and the
+south row as MX or R180, so that every SRAM's read pins face the middle band,
+with ``rd_out[0]`` nearest it. The luma SRAMs stand at the west end, pins
+east. Each feature store's four SRAMs stand as two facing pairs, one north
+and one south, over their layer's part of the middle band, with a channel of
+about 16 um between each pair. The capture registers for read words, the
+column select and the packing register for write words stand in the channel,
+so only pixel columns cross the channel mouth. The layers follow one another
+from west to east. The output layer, the cubic horizontal pass and the
+output FIFO stand at the east end of the middle band.
+
+=====================  ==========================================================
+Feature                Place
+=====================  ==========================================================
+Input link pins        West edge, centered on the middle band
+Output link pins       East edge, centered on the middle band
+``clk``                South edge, in the row gap nearest the die center
+``rst_n``, scan ports  South edge, in the gap between the luma store and layer 1
+Keep-out               20 x 20 um, centered at mid-height and 0.65 x width from
+                       the west edge, no cells and no M1 to M4 shapes
+=====================  ==========================================================
+
+The keep-out holds the SoC's thermal and process monitor and falls in the
+middle band where layer 2's lanes would stand. Lane columns and routing pass
+on either side of it, and M5 to M7 may cross it.
+
+A slice script places, before global placement, every lane's pipeline,
+coefficient and accumulator registers and every layer's window registers in
+bit-ordered columns, one column per lane or channel, with bit 0 at the end
+nearest the layer's SRAM read pins, and fixes them there. A second script,
+run after placement and after the last ECO, reports each such register's
+slice and bit order, and fails on any that are out of place.
+
+The supply grid has rails on M1 and M2 and straps on M5, M6 and M7. The M7
+straps are the block's supply pins, and the top-level grid on M8 and M9 feeds
+them where its straps cross. No signal is routed above M7. The drop analysis
+feeds the grid at those crossings and must stay within 3% per rail (21 mV at
+the typical 0.70 V), with each SRAM adding 1.5 mW.
+
+The clock enters at the south edge and is buffered as a balanced tree over
+the middle band. SRAM clock pins hang on the register tree behind their own
+clock gates, with an early arrival set from timing reports, so that their
+50 ps hold needs few buffers. The target skew between port registers is
+30 ps.
+
+Size
+----
+
+=========================================================  =======  =====
+Unit                                                       Cells    Flops
+                                                           (plan)   (plan)
+=========================================================  =======  =====
+Input link, decoder, framing, acknowledgments              2,000    300
+Luma store control and words                               1,500    600
+First layer                                                8,000    1,000
+Depthwise-separable layer, each                            20,000   3,500
+Output layer                                               4,000    500
+Cubic interpolator and residual add                        5,000    600
+Output link                                                1,000    300
+Total at ``LAYERS = 3``                                    81,500   13,800
+=========================================================  =======  =====
+
+Cells are counted by unit at the first synthesis, and ``LAYERS`` is then set
+within 1 to 3 to come nearest 85,000. SLVT cells may be at most 32% of all
+cells, and LVT is the base library.
