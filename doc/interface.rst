@@ -68,7 +68,8 @@ Malformed input never hangs the block and never affects a later frame.
 =========================================  ==========================================================
 Input                                      Response
 =========================================  ==========================================================
-Pixel without first-of-frame while idle    Consumed and dropped, with no acknowledgment
+Pixel without first-of-frame while idle    Consumed and dropped, with no acknowledgment,
+                                           also when it is flagged last-of-frame
 First-of-frame flag inside a frame         Ignored; the pixel takes the next raster position
 Last-of-frame flag at column ``c < W-1``   The frame ends at the end of this row. The block pads
                                            columns ``c+1 .. W-1`` of the row with copies of this
@@ -124,7 +125,10 @@ Here ``s`` stands for the stage number in bits 9:7. Weights are signed 8-bit
 unsigned. Window row ``i`` and column ``j`` run from 0 at the top left to 2
 at the bottom right of the 3x3 window. Any other address, a stage number over
 ``2 x LAYERS + 1``, a shift over 23 or a width outside 64 to 1920 is
-acknowledged with status 2 and changes nothing.
+acknowledged with status 2 and changes nothing. The shift and the width are
+checked on all 16 data bits. At ``LAYERS = 3`` every stage number is valid.
+Inside a frame every configuration word is acknowledged with status 1,
+whatever its address and value.
 
 A configuration word is applied only while the block is idle. It takes effect
 before any pixel accepted after it. A reset returns every register to the
