@@ -165,7 +165,8 @@ Bits        Acknowledgment beat
 The line flag marks the last block of each row (``x = W-1``). The frame flag
 marks the first block of a frame (``x = 0``, ``y = 0``). Pixel beats leave in
 raster order, one per input pixel position, ``W x H`` for each frame. While
-``out_valid`` is low, ``out_data`` is zero. ``out_valid`` is gated by
+``rst_n`` is high and ``out_valid`` is low, ``out_data`` is zero. While
+``rst_n`` is low its value is undefined. ``out_valid`` is gated by
 ``rst_n`` directly, so it is low in every cycle where ``rst_n`` is low.
 
 For a reserved header the data and address fields of the acknowledgment are

@@ -1,0 +1,644 @@
+`timescale 1ns/1ps
+
+module sru_tb;
+
+  localparam int LAYERS = 3;
+  localparam longint SLOT_CYCLES = 8;
+  localparam int RESET_CYCLES = 8;
+  localparam int LAG_LIMIT = 160;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_BLOCKS = 32768;
+  localparam int MAX_ACKS = 8192;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_ERRORS = 20;
+  localparam int SETTLE_CYCLES = 400;
+  localparam longint PROGRESS_LIMIT = 100000;
+  localparam longint RUN_LIMIT = 2000000;
+
+  // 1080p60 pixel clock of 148.5 MHz against the 1.4 GHz block clock
+  localparam real PIXEL_CYCLES = 1400.0 / 148.5;
+  localparam int LINE_PIXELS = 2200;
+
+  typedef enum int {PACE_FULL, PACE_EVEN, PACE_BURST, PACE_RANDOM} pace_t;
+  typedef enum int {FRAME_IDLE, FRAME_ACTIVE, FRAME_DRAIN} frame_state_t;
+  typedef enum int {TRIAL_PHASE, TRIAL_PENDING, TRIAL_TRANSFER, TRIAL_CONFIG, TRIAL_DRAIN} trial_kind_t;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [31:0] in_data = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b0;
+  logic [47:0] out_data;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  sru dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // clock
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    $display("clock period %0.3f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // case files
+  logic [31:0]  words       [0:MAX_WORDS];
+  logic [47:0]  blocks      [0:MAX_BLOCKS];
+  logic [47:0]  acks        [0:MAX_ACKS];
+  logic [159:0] lag_records [0:MAX_BLOCKS];
+
+  int word_count = 0;
+  int block_count = 0;
+  int ack_count = 0;
+  int config_word_count = 0;
+  int pixel_word_count = 0;
+
+  int frame_count = 0;
+  int frame_first_block [0:MAX_FRAMES-1];
+  int frame_block_count [0:MAX_FRAMES-1];
+  int frame_width       [0:MAX_FRAMES-1];
+  int frame_height      [0:MAX_FRAMES-1];
+  int block_frame       [0:MAX_BLOCKS-1];
+  int pace_offset       [0:MAX_WORDS-1];
+
+  string test_name = "workload";
+  string case_name = "workload";
+  string case_dir = "tests/cases";
+  int    seed = 1;
+  pace_t pace = PACE_FULL;
+
+  function automatic string case_path(string suffix);
+    return {case_dir, "/", case_name, ".", suffix, ".hex"};
+  endfunction
+
+  task automatic load_file_check(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL cannot open %s", path);
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    logic [31:0] previous_start;
+    int first_pixel;
+    int ordinal;
+    int width;
+
+    load_file_check(case_path("words"));
+    load_file_check(case_path("blocks"));
+    load_file_check(case_path("acks"));
+    load_file_check(case_path("lag"));
+    $readmemh(case_path("words"), words);
+    $readmemh(case_path("blocks"), blocks);
+    $readmemh(case_path("acks"), acks);
+    $readmemh(case_path("lag"), lag_records);
+    word_count = int'(words[0]);
+    block_count = int'(blocks[0][31:0]);
+    ack_count = int'(acks[0][31:0]);
+    if (word_count < 1 || word_count >= MAX_WORDS || block_count >= MAX_BLOCKS || ack_count >= MAX_ACKS)
+      $fatal(1, "BENCH FAIL case %s has bad record counts", case_name);
+    if (int'(lag_records[0][31:0]) != block_count)
+      $fatal(1, "BENCH FAIL case %s has %0d lag records for %0d blocks", case_name, int'(lag_records[0][31:0]), block_count);
+
+    // frames from the lag records
+    frame_count = 0;
+    previous_start = 32'hffff_ffff;
+    for (int i = 0; i < block_count; i++) begin
+      if (i == 0 || lag_records[i + 1][127:96] != previous_start) begin
+        if (frame_count == MAX_FRAMES)
+          $fatal(1, "BENCH FAIL case %s has too many frames", case_name);
+        frame_first_block[frame_count] = i;
+        frame_block_count[frame_count] = 0;
+        frame_width[frame_count] = int'(lag_records[i + 1][31:0]);
+        frame_height[frame_count] = int'(lag_records[i + 1][63:32]);
+        frame_count++;
+      end
+      previous_start = lag_records[i + 1][127:96];
+      frame_block_count[frame_count - 1]++;
+      block_frame[i] = frame_count - 1;
+    end
+    for (int f = 0; f < frame_count; f++)
+      if (frame_block_count[f] != frame_width[f] * frame_height[f])
+        $fatal(1, "BENCH FAIL case %s frame %0d has %0d lag records for %0dx%0d", case_name, f,
+               frame_block_count[f], frame_width[f], frame_height[f]);
+
+    // pixel-clock offsets of the line timing runs
+    config_word_count = 0;
+    pixel_word_count = 0;
+    first_pixel = -1;
+    width = frame_count > 0 ? frame_width[0] : 1920;
+    for (int i = 0; i < word_count; i++) begin
+      pace_offset[i] = -1;
+      if (words[i + 1][31:30] == 2'b01)
+        config_word_count++;
+      if (words[i + 1][31:30] == 2'b00) begin
+        pixel_word_count++;
+        if (first_pixel < 0 && words[i + 1][28])
+          first_pixel = i;
+        if (first_pixel >= 0) begin
+          ordinal = i - first_pixel;
+          if (pace == PACE_EVEN)
+            pace_offset[i] = int'($floor(real'(LINE_PIXELS * (ordinal / width) + ordinal % width) * PIXEL_CYCLES));
+          else if (pace == PACE_BURST)
+            pace_offset[i] = int'($floor(real'(LINE_PIXELS * (ordinal / width)) * PIXEL_CYCLES));
+        end
+      end
+    end
+
+    $display("case %s: %0d words, %0d blocks, %0d acknowledgments, %0d frames", case_name, word_count,
+             block_count, ack_count, frame_count);
+  endtask
+
+  // random numbers, own generator so that every simulator draws the same sequence
+  logic [31:0] random_state = 32'h1;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // run state
+  longint cycle = 0;
+  longint progress_cycle = 0;
+  int     errors = 0;
+  bit     reset_seen = 1'b0;
+  int     reset_low_edges = 0;
+  int     since_rise = 0;
+  int     settle_left = -1;
+  int     worst_lag_excess = -1000000;
+  bit     lag_valid = 1'b0;
+  real    input_cycles_per_pixel = 0.0;
+
+  // playthrough state
+  int           next_word = 0;
+  int           rx_blocks = 0;
+  int           rx_acks = 0;
+  int           acks_owed = 0;
+  int           pixels_accepted = 0;
+  int           configs_accepted = 0;
+  frame_state_t frame_state = FRAME_IDLE;
+  int           frames_started = 0;
+  int           drain_block_target = 0;
+  int           drain_ack_target = 0;
+  longint       last_pixel_cycle = 0;
+  longint       pace_base = -1;
+  bit           accepted_previous = 1'b0;
+  bit           held_previous = 1'b0;
+  logic [47:0]  held_data = '0;
+  longint       accept_cycle      [0:MAX_WORDS-1];
+  longint       out_cycle         [0:MAX_BLOCKS-1];
+  longint       frame_first_pixel [0:MAX_FRAMES-1];
+  longint       frame_last_pixel  [0:MAX_FRAMES-1];
+  int           frame_pixels      [0:MAX_FRAMES-1];
+  int           frame_line_flags  [0:MAX_FRAMES-1];
+  int           frame_frame_flags [0:MAX_FRAMES-1];
+  int           frame_rx_blocks   [0:MAX_FRAMES-1];
+
+  // output stall pattern
+  int out_ready_run = 0;
+
+  // reset trials
+  localparam int TRIALS = 12;
+  trial_kind_t trial_kind  [0:TRIALS-1];
+  int          trial_count [0:TRIALS-1];
+  int          trial_delay [0:TRIALS-1];
+  int          trial = 0;
+  bit          trial_armed = 1'b0;
+  bit          arm_on_release = 1'b1;
+  longint      trigger_cycle = -1;
+  bit          hold_out_ready_low = 1'b0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("error at cycle %0d: %s", cycle, message);
+    if (errors == MAX_ERRORS)
+      end_run();
+  endtask
+
+  task automatic end_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  task automatic start_playthrough();
+    next_word = 0;
+    rx_blocks = 0;
+    rx_acks = 0;
+    acks_owed = 0;
+    pixels_accepted = 0;
+    configs_accepted = 0;
+    frame_state = FRAME_IDLE;
+    frames_started = 0;
+    drain_block_target = 0;
+    drain_ack_target = 0;
+    last_pixel_cycle = 0;
+    pace_base = -1;
+    accepted_previous = 1'b0;
+    held_previous = 1'b0;
+    settle_left = -1;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_pixels[f] = 0;
+      frame_line_flags[f] = 0;
+      frame_frame_flags[f] = 0;
+      frame_rx_blocks[f] = 0;
+    end
+  endtask
+
+  // input side, framing as the interface defines it
+  task automatic take_word();
+    logic [31:0] word;
+    int frame;
+
+    word = words[next_word + 1];
+    accept_cycle[next_word] = cycle;
+    if (frame_state == FRAME_DRAIN)
+      fail($sformatf("word %0d accepted before the frame's drain ended (%0d of %0d blocks, %0d of %0d acknowledgments)",
+                     next_word, rx_blocks, drain_block_target, rx_acks, drain_ack_target));
+
+    if (word[31:30] != 2'b00) begin
+      acks_owed++;
+      if (word[31:30] == 2'b01)
+        configs_accepted++;
+    end else begin
+      pixels_accepted++;
+      if (frame_state == FRAME_ACTIVE) begin
+        if (cycle - last_pixel_cycle < SLOT_CYCLES)
+          fail($sformatf("pixel word %0d accepted %0d cycles after the previous pixel", next_word, cycle - last_pixel_cycle));
+        frame = frames_started - 1;
+        frame_pixels[frame]++;
+        frame_last_pixel[frame] = cycle;
+        last_pixel_cycle = cycle;
+        if (word[29])
+          start_drain(frame);
+      end else if (frame_state == FRAME_IDLE && word[28]) begin
+        frame = frames_started;
+        frames_started++;
+        if (frame >= frame_count) begin
+          fail($sformatf("word %0d starts frame %0d, but the case has %0d frames", next_word, frame, frame_count));
+        end else begin
+          frame_first_pixel[frame] = cycle;
+          frame_last_pixel[frame] = cycle;
+          frame_pixels[frame] = 1;
+          last_pixel_cycle = cycle;
+          frame_state = FRAME_ACTIVE;
+          if (word[29])
+            start_drain(frame);
+        end
+      end
+    end
+
+    next_word++;
+  endtask
+
+  task automatic start_drain(int frame);
+    frame_state = FRAME_DRAIN;
+    drain_block_target = frame_first_block[frame] + frame_block_count[frame];
+    drain_ack_target = acks_owed;
+  endtask
+
+  // output side
+  task automatic take_beat();
+    int frame;
+    int position;
+    int column;
+
+    if (out_data[42]) begin
+      if (rx_acks >= ack_count)
+        fail($sformatf("extra acknowledgment beat %012h", out_data));
+      else if (out_data !== acks[rx_acks + 1])
+        fail($sformatf("acknowledgment %0d is %012h, expected %012h", rx_acks, out_data, acks[rx_acks + 1]));
+      rx_acks++;
+    end else begin
+      if (rx_blocks >= block_count) begin
+        fail($sformatf("extra pixel beat %012h", out_data));
+      end else begin
+        frame = block_frame[rx_blocks];
+        position = rx_blocks - frame_first_block[frame];
+        column = position % frame_width[frame];
+        if (out_data[40] != (column == frame_width[frame] - 1))
+          fail($sformatf("block %0d (frame %0d, x %0d) has line flag %0b", rx_blocks, frame, column, out_data[40]));
+        if (out_data[41] != (position == 0))
+          fail($sformatf("block %0d (frame %0d, position %0d) has frame flag %0b", rx_blocks, frame, position, out_data[41]));
+        if (out_data !== blocks[rx_blocks + 1])
+          fail($sformatf("block %0d (frame %0d, x %0d, y %0d) is %012h, expected %012h", rx_blocks, frame, column,
+                         position / frame_width[frame], out_data, blocks[rx_blocks + 1]));
+        out_cycle[rx_blocks] = cycle;
+        frame_rx_blocks[frame]++;
+        frame_line_flags[frame] += int'(out_data[40]);
+        frame_frame_flags[frame] += int'(out_data[41]);
+      end
+      rx_blocks++;
+    end
+  endtask
+
+  // lag against (LAYERS + 1) mean line periods, throughput of the first frame
+  task automatic finish_playthrough();
+    int     pixel_word;
+    real    line_period;
+    real    excess;
+    logic [159:0] record;
+
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_rx_blocks[f] != frame_block_count[f] || frame_line_flags[f] != frame_height[f] || frame_frame_flags[f] != 1)
+        fail($sformatf("frame %0d (%0dx%0d) gave %0d blocks, %0d line flags, %0d frame flags", f, frame_width[f],
+                       frame_height[f], frame_rx_blocks[f], frame_line_flags[f], frame_frame_flags[f]));
+      if (test_name == "widths")
+        $display("frame %0d: W %0d H %0d, %0d blocks, %0d line flags, %0d frame flag", f, frame_width[f],
+                 frame_height[f], frame_rx_blocks[f], frame_line_flags[f], frame_frame_flags[f]);
+    end
+
+    for (int i = 0; i < block_count; i++) begin
+      record = lag_records[i + 1];
+      if (record[159:128] == 32'hffff_ffff)
+        continue;
+      pixel_word = int'(record[159:128]);
+      if (record[63:32] > 1)
+        line_period = real'(accept_cycle[int'(record[95:64])] - accept_cycle[int'(record[127:96])]) / real'(record[63:32] - 1);
+      else
+        line_period = real'(SLOT_CYCLES) * real'(record[31:0]);
+      excess = real'(out_cycle[i] - accept_cycle[pixel_word]) - real'(LAYERS + 1) * line_period;
+      if (!lag_valid || int'($ceil(excess)) > worst_lag_excess)
+        worst_lag_excess = int'($ceil(excess));
+      lag_valid = 1'b1;
+    end
+
+    if (frame_count > 0 && frame_pixels[0] > 1)
+      input_cycles_per_pixel = real'(frame_last_pixel[0] - frame_first_pixel[0]) / real'(frame_pixels[0] - 1);
+
+  endtask
+
+  // reset trials
+  task automatic plan_trials();
+    for (int phase = 0; phase < int'(SLOT_CYCLES); phase++) begin
+      trial_kind[phase] = TRIAL_PHASE;
+      trial_count[phase] = random_range(1, pixel_word_count - 1);
+      trial_delay[phase] = phase;
+    end
+    trial_kind[8] = TRIAL_PENDING;
+    trial_count[8] = random_range(1, pixel_word_count / 2);
+    trial_delay[8] = 0;
+    trial_kind[9] = TRIAL_TRANSFER;
+    trial_count[9] = random_range(1, pixel_word_count / 2);
+    trial_delay[9] = 0;
+    trial_kind[10] = TRIAL_CONFIG;
+    trial_count[10] = random_range(1, config_word_count);
+    trial_delay[10] = random_range(0, 3);
+    trial_kind[11] = TRIAL_DRAIN;
+    trial_count[11] = 1;
+    trial_delay[11] = random_range(1, 1600);
+  endtask
+
+  function automatic bit may_offer(int index);
+    if (pace == PACE_RANDOM)
+      return random_next() % 4 != 0;
+    if (pace_offset[index] < 0)
+      return 1'b1;
+    if (pace_base < 0)
+      pace_base = cycle;
+    return cycle >= pace_base + longint'(pace_offset[index]);
+  endfunction
+
+  function automatic bit next_out_ready();
+    if (hold_out_ready_low)
+      return 1'b0;
+    if (pace != PACE_RANDOM)
+      return 1'b1;
+    if (out_ready_run > 0) begin
+      out_ready_run--;
+      return out_ready;
+    end
+    if (random_next() % 16 == 0) begin
+      out_ready_run = random_range(64, 255);
+      return 1'b0;
+    end
+    out_ready_run = random_range(0, 15);
+    return random_next() % 2 == 0;
+  endfunction
+
+  task automatic begin_reset();
+    rst_n <= 1'b0;
+    in_valid <= 1'b0;
+    in_data <= '0;
+    out_ready <= 1'b1;
+    hold_out_ready_low = 1'b0;
+    trial_armed = 1'b0;
+    trigger_cycle = -1;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101);
+    void'(random_next());
+
+    case (test_name)
+      "workload":    begin case_name = "workload";  pace = PACE_FULL; end
+      "line_even":   begin case_name = "line1080";  pace = PACE_EVEN; end
+      "line_burst":  begin case_name = "line1080";  pace = PACE_BURST; end
+      "widths":      begin case_name = "widths";    pace = PACE_FULL; end
+      "config":      begin case_name = "config";    pace = PACE_FULL; end
+      "stall":       begin case_name = seed % 2 == 1 ? "widths" : "config"; pace = PACE_RANDOM; end
+      "malformed":   begin case_name = "malformed"; pace = PACE_FULL; end
+      "reset":       begin case_name = "reset";     pace = PACE_FULL; end
+      default:       $fatal(1, "BENCH FAIL unknown test %s", test_name);
+    endcase
+    $display("run %s seed %0d", test_name, seed);
+
+    load_case();
+    if (test_name == "reset")
+      plan_trials();
+    start_playthrough();
+  end
+
+  always @(posedge clk) begin
+    bit accepted;
+    bit transferred;
+
+    cycle++;
+
+    // reset and the two cycles after it
+    if (!rst_n) begin
+      if (in_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("in_ready %b, out_valid %b while rst_n is low", in_ready, out_valid));
+      if (reset_low_edges == 0) begin
+        start_playthrough();
+        progress_cycle = cycle;
+      end
+      reset_low_edges++;
+      since_rise = 0;
+    end else begin
+      reset_low_edges = 0;
+      since_rise++;
+      if (since_rise <= 2 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("in_ready %b, out_valid %b in cycle %0d after reset", in_ready, out_valid, since_rise));
+    end
+
+    accepted = 1'b0;
+    transferred = 1'b0;
+
+    // link checks, judged once a reset has acted
+    if (rst_n && reset_seen) begin
+      if ($isunknown(in_ready) || $isunknown(out_valid))
+        fail($sformatf("in_ready %b, out_valid %b unknown", in_ready, out_valid));
+      if (out_valid !== 1'b1 && out_data !== '0)
+        fail($sformatf("out_data %012h while out_valid is low", out_data));
+      if (out_valid === 1'b1 && $isunknown(out_data))
+        fail($sformatf("out_data %012h unknown while out_valid is high", out_data));
+      if (held_previous && (out_valid !== 1'b1 || out_data !== held_data))
+        fail($sformatf("held beat %012h changed to %012h, out_valid %b", held_data, out_data, out_valid));
+      if (accepted_previous && in_ready !== 1'b0)
+        fail("in_ready high in the cycle after an acceptance");
+
+      accepted = in_valid && in_ready === 1'b1;
+      transferred = out_valid === 1'b1 && out_ready;
+      if (accepted)
+        take_word();
+      if (transferred)
+        take_beat();
+      if (accepted || transferred)
+        progress_cycle = cycle;
+
+      held_previous = out_valid === 1'b1 && !out_ready;
+      held_data = out_data;
+      accepted_previous = accepted;
+
+      if (frame_state == FRAME_DRAIN && rx_blocks >= drain_block_target && rx_acks >= drain_ack_target)
+        frame_state = FRAME_IDLE;
+    end
+
+    // end of a playthrough
+    if (rst_n && reset_seen && settle_left < 0 && next_word == word_count && rx_blocks >= block_count && rx_acks >= ack_count)
+      settle_left = SETTLE_CYCLES;
+    if (settle_left > 0)
+      settle_left--;
+
+    // watchdog
+    if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles (word %0d of %0d, block %0d of %0d, acknowledgment %0d of %0d)",
+                     PROGRESS_LIMIT, next_word, word_count, rx_blocks, block_count, rx_acks, ack_count));
+      end_run();
+    end
+    if (cycle > RUN_LIMIT) begin
+      fail("watchdog: run limit reached");
+      end_run();
+    end
+
+    // drive the next cycle
+    if (!rst_n) begin
+      if (reset_low_edges >= RESET_CYCLES) begin
+        rst_n <= 1'b1;
+        reset_seen = 1'b1;
+        if (may_offer(0)) begin
+          in_valid <= 1'b1;
+          in_data <= words[1];
+        end
+        out_ready <= next_out_ready();
+        trial_armed = test_name == "reset" && arm_on_release && trial < TRIALS;
+      end
+    end else if (settle_left == 0) begin
+      finish_playthrough();
+      if (test_name == "reset" && trial < TRIALS) begin
+        if (trial_armed) begin
+          fail($sformatf("reset trial %0d never triggered", trial));
+          trial++;
+        end
+        begin_reset();
+        arm_on_release = 1'b1;
+      end else begin
+        if (test_name == "workload") begin
+          $display("FIGURE input_cycles_per_pixel %0.3f", input_cycles_per_pixel);
+          $display("FIGURE lag_excess_cycles %0d", worst_lag_excess);
+        end else begin
+          $display("input cycles per pixel %0.3f, lag excess %0d cycles", input_cycles_per_pixel, worst_lag_excess);
+        end
+        if ((test_name == "line_even" || test_name == "line_burst") && worst_lag_excess > LAG_LIMIT)
+          fail($sformatf("lag excess %0d cycles over the limit of %0d", worst_lag_excess, LAG_LIMIT));
+        end_run();
+      end
+    end else begin
+      if (!in_valid || accepted) begin
+        if (next_word < word_count && may_offer(next_word)) begin
+          in_valid <= 1'b1;
+          in_data <= words[next_word + 1];
+        end else begin
+          in_valid <= 1'b0;
+          in_data <= pace == PACE_RANDOM ? random_next() : '0;
+        end
+      end
+      out_ready <= next_out_ready();
+
+      if (trial_armed)
+        reset_trigger(accepted);
+    end
+  end
+
+  // trigger of the armed reset trial, on the state after this edge
+  task automatic reset_trigger(bit accepted);
+    logic [31:0] word;
+
+    word = words[next_word];
+    case (trial_kind[trial])
+      TRIAL_PHASE, TRIAL_CONFIG, TRIAL_DRAIN: begin
+        if (trigger_cycle < 0 && accepted) begin
+          if ((trial_kind[trial] == TRIAL_PHASE && word[31:30] == 2'b00 && pixels_accepted == trial_count[trial]) ||
+              (trial_kind[trial] == TRIAL_CONFIG && word[31:30] == 2'b01 && configs_accepted == trial_count[trial]) ||
+              (trial_kind[trial] == TRIAL_DRAIN && frame_state == FRAME_DRAIN))
+            trigger_cycle = cycle + longint'(trial_delay[trial]);
+        end
+      end
+      TRIAL_PENDING, TRIAL_TRANSFER: begin
+        if (!hold_out_ready_low && accepted && word[31:30] == 2'b00 && pixels_accepted == trial_count[trial]) begin
+          hold_out_ready_low = 1'b1;
+          out_ready <= 1'b0;
+        end
+        if (hold_out_ready_low && held_previous)
+          trigger_cycle = cycle;
+      end
+      default: ;
+    endcase
+
+    if (trigger_cycle >= 0 && cycle >= trigger_cycle) begin
+      $display("reset trial %0d: kind %s, count %0d, delay %0d, at cycle %0d with %0d blocks and %0d acknowledgments out",
+               trial, trial_kind[trial].name(), trial_count[trial], trial_delay[trial], cycle, rx_blocks, rx_acks);
+      begin_reset();
+      arm_on_release = 1'b0;
+      if (trial_kind[trial] == TRIAL_PENDING)
+        out_ready <= 1'b0;
+      trial++;
+    end
+  endtask
+
+endmodule
