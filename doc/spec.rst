@@ -180,10 +180,10 @@ groups 240 to 479, each at address ``g mod 240``. When input pixel
 ``(x, r)`` arrives the word of its group has been read, the store builds the
 first layer's column from rows ``r - 2``, ``r - 1`` and ``r`` and the cubic's
 column from rows ``r - LAYERS - 3`` to ``r - LAYERS + 1`` (the incoming row
-included where it applies), and the incoming pixel goes into a packing
-register. After the last column of the group the word is written back with
-field ``r mod 6`` replaced, so the oldest row is read before the incoming row
-overwrites it. The next group's word is read ahead, one read and one write per
+included where it applies). Once its columns are built, the incoming pixel is
+merged into field ``r mod 6`` of the held word, and after the last column of
+the group the word is written back, so the oldest row is read before the
+incoming row overwrites it. The next group's word is read ahead, one read and one write per
 four slots.
 
 Feature store
@@ -208,7 +208,10 @@ enable latched while the clock is low and ``scan_en`` as the test enable.
 
 Each layer's datapath registers sit behind a clock gate of the layer, open
 while the layer has a slot in flight, an element arriving or waiting, or is in
-reset, so a stall or blanking stops only the registers that have no work.
+reset, so a stall or blanking stops only the registers that have no work. The
+feature store's wide registers (captured read words, the column register and
+the packing lanes) have gates of their own that open only when they load or
+in reset, because the store must take an arriving beat in any cycle.
 
 Pipeline timing and latency
 ---------------------------

@@ -1,0 +1,77 @@
+{
+  "top": "sru",
+  "files": [
+    "rtl/sru_clock_gate.sv",
+    "rtl/sru_sram.sv",
+    "rtl/sru_fifo.sv",
+    "rtl/sru_stage_config.sv",
+    "rtl/sru_requant.sv",
+    "rtl/sru_window.sv",
+    "rtl/sru_conv3x3.sv",
+    "rtl/sru_pointwise.sv",
+    "rtl/sru_first_layer.sv",
+    "rtl/sru_feature_store.sv",
+    "rtl/sru_ds_layer.sv",
+    "rtl/sru_output_layer.sv",
+    "rtl/sru_luma_store.sv",
+    "rtl/sru_cubic.sv",
+    "rtl/sru_input_link.sv",
+    "rtl/sru_link_fifo.sv",
+    "rtl/sru_output_link.sv",
+    "rtl/sru.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sru_tb",
+    "files": [
+      "tb/sru_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=line_even",
+      "+test=line_burst",
+      "+test=widths",
+      "+test=config",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=malformed",
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sru_model.py",
+  "macros": [
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,202 @@
+module sru_conv3x3 #(
+  parameter int IN_BITS = 8,
+  parameter bit SHARED  = 0
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 slot_start,
+  input  logic [9*(SHARED ? IN_BITS : 64)-1:0] snapshot,
+  input  logic                                 snap_last_col,
+  input  logic                                 snap_last_row,
+  input  logic [71:0][7:0]                     weight,
+  input  logic [7:0][15:0]                     bias,
+  input  logic [4:0]                           shift,
+  output logic                                 ch_valid,
+  output logic [2:0]                           ch_index,
+  output logic [7:0]                           ch_value,
+  output logic                                 ch_last_col,
+  output logic                                 ch_last_row,
+  output logic                                 busy
+);
+
+  localparam int PIX     = SHARED ? IN_BITS : 64;
+  localparam int PRODUCT = IN_BITS + 8;
+  localparam int PARTIAL = PRODUCT + 2;
+
+  logic                      run_q;
+  logic [2:0]                run_index_q;
+  logic [2:0]                weight_index;
+  logic signed [7:0]         tap_weight_q [9];
+  logic [IN_BITS-1:0]        tap_value [9];
+  logic                      tap_valid;
+  logic [2:0]                tap_index;
+  logic                      tap_last_col;
+  logic                      tap_last_row;
+  logic                      select_busy;
+
+  logic signed [PRODUCT-1:0] tap_product_q [9];
+  logic                      product_valid_q;
+  logic [2:0]                product_index_q;
+  logic                      product_last_col_q;
+  logic                      product_last_row_q;
+
+  logic signed [PARTIAL-1:0] partial_q [3];
+  logic signed [15:0]        partial_bias_q;
+  logic                      partial_valid_q;
+  logic [2:0]                partial_index_q;
+  logic                      partial_last_col_q;
+  logic                      partial_last_row_q;
+
+  logic signed [23:0]        acc_q;
+  logic                      acc_valid_q;
+  logic [2:0]                acc_index_q;
+  logic                      acc_last_col_q;
+  logic                      acc_last_row_q;
+
+  logic [7:0]                requant_value;
+  logic [7:0]                ch_value_q;
+  logic                      ch_valid_q;
+  logic [2:0]                ch_index_q;
+  logic                      ch_last_col_q;
+  logic                      ch_last_row_q;
+
+  // channel sequence, channel c read from the snapshot in cycle slot_start + 1 + c
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q       <= 1'b0;
+      run_index_q <= '0;
+    end else if (slot_start) begin
+      run_q       <= 1'b1;
+      run_index_q <= '0;
+    end else if (run_q) begin
+      run_q       <= (run_index_q != 3'd7);
+      run_index_q <= run_index_q + 3'd1;
+    end
+  end
+
+  if (SHARED) begin : gen_shared
+    // The nine luma values serve every channel and stay stable through the slot, so
+    // the multipliers read the snapshot directly and the weights are selected one
+    // cycle earlier than on the depthwise path.
+    assign weight_index = slot_start ? 3'd0 : run_index_q + 3'd1;
+    assign tap_valid    = run_q;
+    assign tap_index    = run_index_q;
+    assign tap_last_col = snap_last_col;
+    assign tap_last_row = snap_last_row;
+    assign select_busy  = 1'b0;
+
+    for (genvar k = 0; k < 9; k++) begin : gen_tap
+      assign tap_value[k] = snapshot[k*PIX +: IN_BITS];
+    end
+  end else begin : gen_select
+    logic [IN_BITS-1:0] select_value_q [9];
+    logic               select_valid_q;
+    logic [2:0]         select_index_q;
+    logic               select_last_col_q;
+    logic               select_last_row_q;
+
+    assign weight_index = run_index_q;
+
+    // channel select
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 9; k++) begin
+        select_value_q[k] <= snapshot[k*PIX + 8*run_index_q +: IN_BITS];
+      end
+      select_index_q    <= run_index_q;
+      select_last_col_q <= snap_last_col;
+      select_last_row_q <= snap_last_row;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_valid_q <= 1'b0;
+      end else begin
+        select_valid_q <= run_q;
+      end
+    end
+
+    assign tap_valid    = select_valid_q;
+    assign tap_index    = select_index_q;
+    assign tap_last_col = select_last_col_q;
+    assign tap_last_row = select_last_row_q;
+    assign select_busy  = select_valid_q;
+
+    for (genvar k = 0; k < 9; k++) begin : gen_tap
+      assign tap_value[k] = select_value_q[k];
+    end
+  end
+
+  // weights of the channel, offset 9c + 3i + j
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 9; k++) begin
+      tap_weight_q[k] <= weight[9*weight_index + k];
+    end
+  end
+
+  // multiply
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 9; k++) begin
+      tap_product_q[k] <= signed'({1'b0, tap_value[k]}) * tap_weight_q[k];
+    end
+    product_index_q    <= tap_index;
+    product_last_col_q <= tap_last_col;
+    product_last_row_q <= tap_last_row;
+  end
+
+  // adder tree
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++) begin
+      partial_q[g] <= PARTIAL'(tap_product_q[3*g]) + PARTIAL'(tap_product_q[3*g+1]) + PARTIAL'(tap_product_q[3*g+2]);
+    end
+    partial_bias_q     <= bias[product_index_q];
+    partial_index_q    <= product_index_q;
+    partial_last_col_q <= product_last_col_q;
+    partial_last_row_q <= product_last_row_q;
+  end
+
+  always_ff @(posedge clk) begin
+    acc_q          <= 24'(partial_q[0]) + 24'(partial_q[1]) + 24'(partial_q[2]) + 24'(partial_bias_q);
+    acc_index_q    <= partial_index_q;
+    acc_last_col_q <= partial_last_col_q;
+    acc_last_row_q <= partial_last_row_q;
+  end
+
+  // requantize
+  sru_requant #(
+    .OUT_BITS   (8),
+    .SIGNED_OUT (1'b0)
+  ) u_requant (
+    .acc    (acc_q),
+    .shift  (shift),
+    .result (requant_value)
+  );
+
+  always_ff @(posedge clk) begin
+    ch_value_q    <= requant_value;
+    ch_index_q    <= acc_index_q;
+    ch_last_col_q <= acc_last_col_q;
+    ch_last_row_q <= acc_last_row_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      partial_valid_q <= 1'b0;
+      acc_valid_q     <= 1'b0;
+      ch_valid_q      <= 1'b0;
+    end else begin
+      product_valid_q <= tap_valid;
+      partial_valid_q <= product_valid_q;
+      acc_valid_q     <= partial_valid_q;
+      ch_valid_q      <= acc_valid_q;
+    end
+  end
+
+  assign ch_valid    = ch_valid_q;
+  assign ch_index    = ch_index_q;
+  assign ch_value    = ch_value_q;
+  assign ch_last_col = ch_last_col_q;
+  assign ch_last_row = ch_last_row_q;
+  assign busy        = run_q | select_busy | product_valid_q | partial_valid_q | acc_valid_q | ch_valid_q;
+
+endmodule
