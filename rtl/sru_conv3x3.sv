@@ -60,7 +60,7 @@ module sru_conv3x3 #(
   logic                      ch_last_col_q;
   logic                      ch_last_row_q;
 
-  // channel sequence, channel c read from the snapshot in cycle slot_start + 1 + c
+  // channel sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q       <= 1'b0;
@@ -75,9 +75,9 @@ module sru_conv3x3 #(
   end
 
   if (SHARED) begin : gen_shared
-    // The nine luma values serve every channel and stay stable through the slot, so
+    // the nine luma values serve every channel and stay stable through the slot, so
     // the multipliers read the snapshot directly and the weights are selected one
-    // cycle earlier than on the depthwise path.
+    // cycle earlier than on the depthwise path
     assign weight_index = slot_start ? 3'd0 : run_index_q + 3'd1;
     assign tap_valid    = run_q;
     assign tap_index    = run_index_q;
@@ -126,7 +126,7 @@ module sru_conv3x3 #(
     end
   end
 
-  // weights of the channel, offset 9c + 3i + j
+  // weights of the channel
   always_ff @(posedge clk) begin
     for (int k = 0; k < 9; k++) begin
       tap_weight_q[k] <= weight[9*weight_index + k];

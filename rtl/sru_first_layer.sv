@@ -124,7 +124,7 @@ module sru_first_layer (
     .busy          (conv_busy)
   );
 
-  // feature beat, channel c in bits 8c+7:8c
+  // feature beat
   always_ff @(posedge gated_clk) begin
     if (ch_valid) begin
       beat_data_q[ch_index] <= ch_value;

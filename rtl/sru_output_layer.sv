@@ -37,7 +37,6 @@ module sru_output_layer #(
   logic [65:0]         head;
   logic                empty;
   logic                full;
-  logic [2:0]          count;
   logic                pop;
 
   logic                slot_start;
@@ -98,8 +97,15 @@ module sru_output_layer #(
     .head      (head),
     .empty     (empty),
     .full      (full),
-    .count     (count)
+    .count     ()
   );
+
+  // no beat while full
+  always_ff @(posedge gated_clk) begin
+    if (rst_local_n) begin
+      assert (!(beat_valid && full));
+    end
+  end
 
   // block credits, spent at the slot start
   always_ff @(posedge clk) begin
@@ -110,8 +116,8 @@ module sru_output_layer #(
     end
   end
 
-  // The head beat is fed one channel per cycle and popped with its last channel, so
-  // its beat credit returns 8 cycles after the slot start.
+  // the head beat is fed one channel per cycle and popped with its last channel, so
+  // its credit returns 8 cycles after the slot start
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       beat_credit_q <= 1'b0;

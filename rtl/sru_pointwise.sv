@@ -39,10 +39,10 @@ module sru_pointwise #(
   logic                      out_last_col_q;
   logic                      out_last_row_q;
 
-  // Channels of a position arrive in consecutive cycles, so the weight for the next
+  // channels of a position arrive in consecutive cycles, so the weight for the next
   // cycle is that of channel in_index + 1, or of channel 0 after channel 7 or a gap.
-  // The enclosing clock gate must be open in the cycle before channel 0 so that a
-  // weight written while idle is picked up.
+  // the enclosing clock gate must be open in the cycle before channel 0, or a weight
+  // written while idle is not picked up
   assign next_index = in_valid ? in_index + 3'd1 : 3'd0;
 
   always_ff @(posedge clk) begin

@@ -22,8 +22,8 @@ module sru_requant #(
   logic                 under;
   logic [OUT_BITS-1:0]  rounded;
 
-  // The round-half-up add is replaced by the bit below the shifted value, because
-  // floor((acc + 2^(s-1)) / 2^s) equals floor(acc / 2^s) plus bit s-1 of acc.
+  // the round-half-up add is replaced by adding the bit below the shifted value,
+  // because floor((acc + 2^(s-1)) / 2^s) equals floor(acc / 2^s) plus bit s-1 of acc
   assign extended  = {acc, 1'b0};
   assign shifted   = extended >>> shift;
   assign quotient  = shifted[24:1];
