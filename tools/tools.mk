@@ -1,0 +1,13 @@
+# synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | tail -n 1)
+SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route, which takes the layout scripts under flow/
+PNR_TOOL      := laypnr
+PNR_VERSION   := $(shell $(PNR_TOOL) -version 2>/dev/null | head -n 1)
+PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
+
+# simulation and equivalence
+SIM_TOOL      := poppy
+EQUIV_TOOL    := eqcheck
