@@ -20,8 +20,11 @@ module sru_conv3x3 #(
 );
 
   localparam int PIX     = SHARED ? IN_BITS : 64;
+  localparam int LOW     = IN_BITS / 2;
+  localparam int HIGH    = IN_BITS - LOW;
   localparam int PRODUCT = IN_BITS + 8;
   localparam int PARTIAL = PRODUCT + 2;
+  localparam int SUM     = PARTIAL + 2;
 
   logic                      run_q;
   logic [2:0]                run_index_q;
@@ -34,20 +37,27 @@ module sru_conv3x3 #(
   logic                      tap_last_row;
   logic                      select_busy;
 
+  logic signed [LOW+7:0]     tap_low_q [9];
+  logic signed [HIGH+7:0]    tap_high_q [9];
+  logic                      half_valid_q;
+  logic [2:0]                half_index_q;
+  logic                      half_last_col_q;
+  logic                      half_last_row_q;
+
   logic signed [PRODUCT-1:0] tap_product_q [9];
+  logic signed [15:0]        product_bias_q;
   logic                      product_valid_q;
   logic [2:0]                product_index_q;
   logic                      product_last_col_q;
   logic                      product_last_row_q;
 
   logic signed [PARTIAL-1:0] partial_q [3];
-  logic signed [15:0]        partial_bias_q;
   logic                      partial_valid_q;
   logic [2:0]                partial_index_q;
   logic                      partial_last_col_q;
   logic                      partial_last_row_q;
 
-  logic signed [23:0]        acc_q;
+  logic signed [SUM-1:0]     acc_q;
   logic                      acc_valid_q;
   logic [2:0]                acc_index_q;
   logic                      acc_last_col_q;
@@ -133,29 +143,42 @@ module sru_conv3x3 #(
     end
   end
 
-  // multiply
+  // multiply, value halves
   always_ff @(posedge clk) begin
     for (int k = 0; k < 9; k++) begin
-      tap_product_q[k] <= signed'({1'b0, tap_value[k]}) * tap_weight_q[k];
+      tap_low_q[k]  <= signed'({1'b0, tap_value[k][LOW-1:0]}) * tap_weight_q[k];
+      tap_high_q[k] <= signed'({1'b0, tap_value[k][IN_BITS-1:LOW]}) * tap_weight_q[k];
     end
-    product_index_q    <= tap_index;
-    product_last_col_q <= tap_last_col;
-    product_last_row_q <= tap_last_row;
+    half_index_q    <= tap_index;
+    half_last_col_q <= tap_last_col;
+    half_last_row_q <= tap_last_row;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 9; k++) begin
+      tap_product_q[k] <= (PRODUCT'(tap_high_q[k]) <<< LOW) + PRODUCT'(tap_low_q[k]);
+    end
+    product_bias_q     <= bias[half_index_q];
+    product_index_q    <= half_index_q;
+    product_last_col_q <= half_last_col_q;
+    product_last_row_q <= half_last_row_q;
   end
 
   // adder tree
+  // the bias goes into the last group so that the final add has three terms. every
+  // group still fits PARTIAL bits with it
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < 2; g++) begin
       partial_q[g] <= PARTIAL'(tap_product_q[3*g]) + PARTIAL'(tap_product_q[3*g+1]) + PARTIAL'(tap_product_q[3*g+2]);
     end
-    partial_bias_q     <= bias[product_index_q];
+    partial_q[2]       <= PARTIAL'(tap_product_q[6]) + PARTIAL'(tap_product_q[7]) + PARTIAL'(tap_product_q[8]) + PARTIAL'(product_bias_q);
     partial_index_q    <= product_index_q;
     partial_last_col_q <= product_last_col_q;
     partial_last_row_q <= product_last_row_q;
   end
 
   always_ff @(posedge clk) begin
-    acc_q          <= 24'(partial_q[0]) + 24'(partial_q[1]) + 24'(partial_q[2]) + 24'(partial_bias_q);
+    acc_q          <= SUM'(partial_q[0]) + SUM'(partial_q[1]) + SUM'(partial_q[2]);
     acc_index_q    <= partial_index_q;
     acc_last_col_q <= partial_last_col_q;
     acc_last_row_q <= partial_last_row_q;
@@ -166,7 +189,7 @@ module sru_conv3x3 #(
     .OUT_BITS   (8),
     .SIGNED_OUT (1'b0)
   ) u_requant (
-    .acc    (acc_q),
+    .acc    (24'(acc_q)),
     .shift  (shift),
     .result (requant_value)
   );
@@ -180,12 +203,14 @@ module sru_conv3x3 #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      half_valid_q    <= 1'b0;
       product_valid_q <= 1'b0;
       partial_valid_q <= 1'b0;
       acc_valid_q     <= 1'b0;
       ch_valid_q      <= 1'b0;
     end else begin
-      product_valid_q <= tap_valid;
+      half_valid_q    <= tap_valid;
+      product_valid_q <= half_valid_q;
       partial_valid_q <= product_valid_q;
       acc_valid_q     <= partial_valid_q;
       ch_valid_q      <= acc_valid_q;
@@ -197,6 +222,6 @@ module sru_conv3x3 #(
   assign ch_value    = ch_value_q;
   assign ch_last_col = ch_last_col_q;
   assign ch_last_row = ch_last_row_q;
-  assign busy        = run_q | select_busy | product_valid_q | partial_valid_q | acc_valid_q | ch_valid_q;
+  assign busy        = run_q | select_busy | half_valid_q | product_valid_q | partial_valid_q | acc_valid_q | ch_valid_q;
 
 endmodule

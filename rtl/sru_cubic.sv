@@ -66,7 +66,8 @@ module sru_cubic #(
   logic               sum_last_row_q;
   logic [39:0]        sum_residual_q;
   logic signed [17:0] sum_center_q [2];
-  logic signed [16:0] sum_side_q [4];
+  logic signed [15:0] sum_near_q [4];
+  logic signed [14:0] sum_far_q [4];
   logic signed [18:0] sum_total [4];
   logic               cubic_valid_q;
   logic               cubic_last_col_q;
@@ -203,22 +204,28 @@ module sru_cubic #(
 
   // horizontal taps
   // sums 0..3 are the pixels (2x, 2y), (2x+1, 2y), (2x, 2y+1) and
-  // (2x+1, 2y+1), in the order of the residuals
+  // (2x+1, 2y+1), in the order of the residuals. the two negative
+  // taps are summed apart and subtracted in the next stage, because the whole
+  // side sum does not fit one cycle
   always_ff @(posedge gated_clk) begin
     if (res_valid) begin
       sum_residual_q  <= res_data;
       sum_center_q[0] <= 18'(window_top_q[2] * 111);
       sum_center_q[1] <= 18'(window_bottom_q[2] * 111);
-      sum_side_q[0]   <= 17'(window_top_q[1] * 29 - window_top_q[0] * 3 - window_top_q[3] * 9);
-      sum_side_q[1]   <= 17'(window_top_q[3] * 29 - window_top_q[1] * 9 - window_top_q[4] * 3);
-      sum_side_q[2]   <= 17'(window_bottom_q[1] * 29 - window_bottom_q[0] * 3 - window_bottom_q[3] * 9);
-      sum_side_q[3]   <= 17'(window_bottom_q[3] * 29 - window_bottom_q[1] * 9 - window_bottom_q[4] * 3);
+      sum_near_q[0]   <= 16'(window_top_q[1] * 29);
+      sum_near_q[1]   <= 16'(window_top_q[3] * 29);
+      sum_near_q[2]   <= 16'(window_bottom_q[1] * 29);
+      sum_near_q[3]   <= 16'(window_bottom_q[3] * 29);
+      sum_far_q[0]    <= 15'(window_top_q[0] * 3 + window_top_q[3] * 9);
+      sum_far_q[1]    <= 15'(window_top_q[1] * 9 + window_top_q[4] * 3);
+      sum_far_q[2]    <= 15'(window_bottom_q[0] * 3 + window_bottom_q[3] * 9);
+      sum_far_q[3]    <= 15'(window_bottom_q[1] * 9 + window_bottom_q[4] * 3);
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      sum_total[k] = 19'(sum_center_q[k / 2]) + 19'(sum_side_q[k]) + 19'sd64;
+      sum_total[k] = 19'(sum_center_q[k / 2]) + 19'(sum_near_q[k]) - 19'(sum_far_q[k]) + 19'sd64;
     end
   end
 

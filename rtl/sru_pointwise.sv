@@ -22,11 +22,19 @@ module sru_pointwise #(
 
   logic [2:0]                next_index;
   logic signed [7:0]         lane_weight_q [LANES];
-  logic signed [15:0]        lane_product_q [LANES];
+  logic [23:0]               lane_partial_q [LANES];
+  logic signed [11:0]        lane_high [LANES];
+  logic signed [11:0]        lane_low [LANES];
+  logic signed [16:0]        lane_product_q [LANES];
   logic signed [23:0]        lane_acc_q [LANES];
   logic [OUT_BITS-1:0]       lane_result_q [LANES];
   logic [OUT_BITS-1:0]       lane_requant [LANES];
 
+  logic                      partial_valid_q;
+  logic                      partial_first_q;
+  logic                      partial_last_q;
+  logic                      partial_last_col_q;
+  logic                      partial_last_row_q;
   logic                      product_valid_q;
   logic                      product_first_q;
   logic                      product_last_q;
@@ -51,27 +59,41 @@ module sru_pointwise #(
     end
   end
 
-  // lane multiply
+  // lane multiply, value halves
   always_ff @(posedge clk) begin
     for (int o = 0; o < LANES; o++) begin
-      lane_product_q[o] <= signed'({1'b0, in_value}) * lane_weight_q[o];
+      lane_partial_q[o][23:12] <= signed'({1'b0, in_value[7:4]}) * lane_weight_q[o];
+      lane_partial_q[o][11:0]  <= signed'({1'b0, in_value[3:0]}) * lane_weight_q[o];
     end
-    product_first_q    <= (in_index == 3'd0);
-    product_last_q     <= (in_index == 3'd7);
-    product_last_col_q <= in_last_col;
-    product_last_row_q <= in_last_row;
+    partial_first_q    <= (in_index == 3'd0);
+    partial_last_q     <= (in_index == 3'd7);
+    partial_last_col_q <= in_last_col;
+    partial_last_row_q <= in_last_row;
+  end
+
+  // the bias joins the product of channel 0, so the accumulator only adds
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < LANES; o++) begin
+      lane_product_q[o] <= (17'(lane_high[o]) <<< 4) + 17'(lane_low[o])
+                         + (partial_first_q ? 17'(signed'(bias[o])) : 17'sd0);
+    end
+    product_first_q    <= partial_first_q;
+    product_last_q     <= partial_last_q;
+    product_last_col_q <= partial_last_col_q;
+    product_last_row_q <= partial_last_row_q;
+  end
+
+  for (genvar o = 0; o < LANES; o++) begin : gen_half
+    assign lane_high[o] = lane_partial_q[o][23:12];
+    assign lane_low[o]  = lane_partial_q[o][11:0];
   end
 
   // accumulate in one cycle
+  // the accumulator loads in every cycle to keep the enable mux off the loop. its value
+  // between positions is never read, because channel 0 clears it
   always_ff @(posedge clk) begin
-    if (product_valid_q) begin
-      for (int o = 0; o < LANES; o++) begin
-        if (product_first_q) begin
-          lane_acc_q[o] <= 24'(signed'(bias[o])) + 24'(lane_product_q[o]);
-        end else begin
-          lane_acc_q[o] <= lane_acc_q[o] + 24'(lane_product_q[o]);
-        end
-      end
+    for (int o = 0; o < LANES; o++) begin
+      lane_acc_q[o] <= (product_first_q ? 24'sd0 : lane_acc_q[o]) + 24'(lane_product_q[o]);
     end
     acc_last_col_q <= product_last_col_q;
     acc_last_row_q <= product_last_row_q;
@@ -96,26 +118,32 @@ module sru_pointwise #(
       for (int o = 0; o < LANES; o++) begin
         lane_result_q[o] <= lane_requant[o];
       end
-      out_last_col_q <= acc_last_col_q;
-      out_last_row_q <= acc_last_row_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      partial_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
       acc_done_q      <= 1'b0;
       out_valid_q     <= 1'b0;
+      out_last_col_q  <= 1'b0;
+      out_last_row_q  <= 1'b0;
     end else begin
-      product_valid_q <= in_valid;
+      partial_valid_q <= in_valid;
+      product_valid_q <= partial_valid_q;
       acc_done_q      <= product_valid_q & product_last_q;
       out_valid_q     <= acc_done_q;
+      if (acc_done_q) begin
+        out_last_col_q <= acc_last_col_q;
+        out_last_row_q <= acc_last_row_q;
+      end
     end
   end
 
   assign out_valid    = out_valid_q;
   assign out_last_col = out_last_col_q;
   assign out_last_row = out_last_row_q;
-  assign busy         = product_valid_q | acc_done_q | out_valid_q;
+  assign busy         = partial_valid_q | product_valid_q | acc_done_q | out_valid_q;
 
 endmodule

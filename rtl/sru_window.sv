@@ -67,17 +67,34 @@ module sru_window #(
   assign push       = col_valid & col_ready;
   assign second_ptr = advance(read_ptr_q);
 
-  assign head            = window_q[read_ptr_q];
-  assign second          = window_q[second_ptr];
-  assign head_last_col   = window_last_col_q[read_ptr_q];
-  assign head_last_row   = window_last_row_q[read_ptr_q];
-  assign second_last_col = window_last_col_q[second_ptr];
+  // entries are selected by compare, because the pointer can also code an entry
+  // that the queue does not have
+  always_comb begin
+    head            = window_q[0];
+    second          = window_q[0];
+    head_last_col   = window_last_col_q[0];
+    head_last_row   = window_last_row_q[0];
+    second_last_col = window_last_col_q[0];
+    for (int i = 1; i < COL_DEPTH; i++) begin
+      if (read_ptr_q == PTR'(i)) begin
+        head          = window_q[i];
+        head_last_col = window_last_col_q[i];
+        head_last_row = window_last_row_q[i];
+      end
+      if (second_ptr == PTR'(i)) begin
+        second          = window_q[i];
+        second_last_col = window_last_col_q[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      window_q[write_ptr_q]          <= col_data;
-      window_last_col_q[write_ptr_q] <= col_last_col;
-      window_last_row_q[write_ptr_q] <= col_last_row;
+    for (int i = 0; i < COL_DEPTH; i++) begin
+      if (push && write_ptr_q == PTR'(i)) begin
+        window_q[i]          <= col_data;
+        window_last_col_q[i] <= col_last_col;
+        window_last_row_q[i] <= col_last_row;
+      end
     end
   end
 
