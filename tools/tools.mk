@@ -11,3 +11,6 @@ PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
 # simulation and equivalence
 SIM_TOOL      := poppy
 EQUIV_TOOL    := eqcheck
+EQUIV_RUN      = bash tools/eqcheck.sh
+SIM_RUN        = bash tools/simulate.sh
+XSIM_RUN       = poppy sim --top sru_tb --timescale 1ns/1ps --threads 1 --build-threads 4 --cache $(BUILD)/xcheck/cache
