@@ -52,7 +52,9 @@
       "+test=config",
       "+test=stall +seed=1",
       "+test=stall +seed=2",
+      "+test=stall +seed=3",
       "+test=malformed",
+      "+test=flat",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]

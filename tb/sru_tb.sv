@@ -21,7 +21,8 @@ module sru_tb;
 
   typedef enum int {PACE_FULL, PACE_EVEN, PACE_BURST, PACE_RANDOM} pace_t;
   typedef enum int {FRAME_IDLE, FRAME_ACTIVE, FRAME_DRAIN} frame_state_t;
-  typedef enum int {TRIAL_PHASE, TRIAL_PENDING, TRIAL_TRANSFER, TRIAL_CONFIG, TRIAL_DRAIN} trial_kind_t;
+  typedef enum int {TRIAL_PHASE, TRIAL_PENDING, TRIAL_TRANSFER} trial_kind_t;
+  typedef enum int {EVENT_PIXEL, EVENT_CONFIG, EVENT_DRAIN, EVENT_BEAT} trial_event_t;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -98,11 +99,6 @@ module sru_tb;
   endtask
 
   task automatic load_case();
-    logic [31:0] previous_start;
-    int first_pixel;
-    int ordinal;
-    int width;
-
     load_file_check(case_path("words"));
     load_file_check(case_path("blocks"));
     load_file_check(case_path("acks"));
@@ -118,6 +114,14 @@ module sru_tb;
       $fatal(1, "BENCH FAIL case %s has bad record counts", case_name);
     if (int'(lag_records[0][31:0]) != block_count)
       $fatal(1, "BENCH FAIL case %s has %0d lag records for %0d blocks", case_name, int'(lag_records[0][31:0]), block_count);
+    derive_frames();
+  endtask
+
+  task automatic derive_frames();
+    logic [31:0] previous_start;
+    int first_pixel;
+    int ordinal;
+    int width;
 
     // frames from the lag records
     frame_count = 0;
@@ -166,6 +170,172 @@ module sru_tb;
 
     $display("case %s: %0d words, %0d blocks, %0d acknowledgments, %0d frames", case_name, word_count,
              block_count, ack_count, frame_count);
+  endtask
+
+  // flat frames built by the bench
+  // Every window of a flat frame holds one value, so each stage gives one value per channel for
+  // the whole frame, and the cubic returns the luma itself because each set of taps sums to 128.
+  localparam int STAGES = 2 * LAYERS + 2;
+  localparam logic [7:0] FLAT_FEATURES [0:7] = '{8'h5a, 8'ha5, 8'h3c, 8'hc3, 8'h0f, 8'hf0, 8'h66, 8'h99};
+
+  int flat_weight [0:STAGES-1][0:71];
+  int flat_bias   [0:STAGES-1][0:7];
+  int flat_shift  [0:STAGES-1];
+  int flat_width = 1920;
+  int flat_phase = 0;
+
+  task automatic flat_reset_registers();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int offset = 0; offset < 72; offset++)
+        flat_weight[stage][offset] = 0;
+      for (int channel = 0; channel < 8; channel++)
+        flat_bias[stage][channel] = 0;
+      flat_shift[stage] = 0;
+    end
+    flat_width = 1920;
+  endtask
+
+  task automatic flat_put_word(logic [31:0] word);
+    if (word_count >= MAX_WORDS - 1)
+      $fatal(1, "BENCH FAIL flat case is too long");
+    words[word_count + 1] = word;
+    word_count++;
+  endtask
+
+  task automatic flat_put_config(int stage, int offset, int data);
+    logic [11:0] address;
+
+    address = stage < 0 ? 12'h400 : 12'(stage * 128 + offset);
+    flat_put_word({2'b01, 2'b00, address, 16'(data)});
+    acks[ack_count + 1] = {5'b0, 1'b1, 12'b0, 2'b00, address, 16'(data)};
+    ack_count++;
+    if (stage < 0)
+      flat_width = data;
+    else if (offset < 72)
+      flat_weight[stage][offset] = int'($signed(8'(data)));
+    else if (offset >= 96 && offset < 104)
+      flat_bias[stage][offset - 96] = int'($signed(16'(data)));
+    else if (offset == 112)
+      flat_shift[stage] = data;
+    else
+      $fatal(1, "BENCH FAIL flat case writes offset %0d", offset);
+  endtask
+
+  function automatic int flat_requantize(longint sum, int shift, int low, int high);
+    longint result;
+
+    result = shift > 0 ? (sum + (longint'(1) << (shift - 1))) >>> shift : sum;
+    if (result < longint'(low))
+      result = longint'(low);
+    if (result > longint'(high))
+      result = longint'(high);
+    return int'(result);
+  endfunction
+
+  function automatic logic [39:0] flat_pixels(int luma);
+    int          feature [0:7];
+    int          depthwise [0:7];
+    int          residual;
+    int          stage;
+    longint      sum;
+    logic [39:0] pixels;
+
+    for (int c = 0; c < 8; c++) begin
+      sum = longint'(flat_bias[0][c]);
+      for (int k = 0; k < 9; k++)
+        sum += longint'(flat_weight[0][9 * c + k]) * longint'(luma);
+      feature[c] = flat_requantize(sum, flat_shift[0], 0, 255);
+    end
+
+    for (int layer = 1; layer <= LAYERS; layer++) begin
+      stage = 2 * layer - 1;
+      for (int c = 0; c < 8; c++) begin
+        sum = longint'(flat_bias[stage][c]);
+        for (int k = 0; k < 9; k++)
+          sum += longint'(flat_weight[stage][9 * c + k]) * longint'(feature[c]);
+        depthwise[c] = flat_requantize(sum, flat_shift[stage], 0, 255);
+      end
+      stage = 2 * layer;
+      for (int o = 0; o < 8; o++) begin
+        sum = longint'(flat_bias[stage][o]);
+        for (int c = 0; c < 8; c++)
+          sum += longint'(flat_weight[stage][8 * o + c]) * longint'(depthwise[c]);
+        feature[o] = flat_requantize(sum, flat_shift[stage], 0, 255);
+      end
+    end
+
+    stage = STAGES - 1;
+    for (int o = 0; o < 4; o++) begin
+      sum = longint'(flat_bias[stage][o]);
+      for (int c = 0; c < 8; c++)
+        sum += longint'(flat_weight[stage][8 * o + c]) * longint'(feature[c]);
+      residual = flat_requantize(sum, flat_shift[stage], -512, 511);
+      pixels[10 * o +: 10] = 10'(flat_requantize(longint'(luma + residual), 0, 0, 1023));
+    end
+    return pixels;
+  endfunction
+
+  task automatic flat_put_frame(int height, int luma);
+    int          width;
+    int          first_word;
+    logic [39:0] pixels;
+
+    width = flat_width;
+    first_word = word_count;
+    pixels = flat_pixels(luma);
+    if (block_count + width * height >= MAX_BLOCKS)
+      $fatal(1, "BENCH FAIL flat case has too many blocks");
+    for (int i = 0; i < width * height; i++) begin
+      flat_put_word({2'b00, i == width * height - 1, i == 0, 18'b0, 10'(luma)});
+      blocks[block_count + 1] = {6'b0, i == 0, i % width == width - 1, pixels};
+      lag_records[block_count + 1] = {32'(first_word + i), 32'(first_word), 32'(first_word + (height - 1) * width),
+                                      32'(height), 32'(width)};
+      block_count++;
+    end
+  endtask
+
+  // The pass-through sends each first-layer bias unchanged through every layer: depthwise taps of
+  // +1 and -1 that sum to 1, identity pointwise weights, and residual o = channel 2o - channel 2o+1.
+  // A flipped bit of any feature therefore moves a residual. The output biases go last, so that a
+  // write that is repeated after the reset shows in the frame that follows it.
+  task automatic flat_build_phase(int phase);
+    word_count = 0;
+    block_count = 0;
+    ack_count = 0;
+    flat_reset_registers();
+
+    if (phase == 0) begin
+      case_name = "flat pass-through";
+      flat_put_config(-1, 0, 64);
+      for (int c = 0; c < 8; c++)
+        flat_put_config(0, 96 + c, int'(FLAT_FEATURES[c]));
+      for (int layer = 1; layer <= LAYERS; layer++) begin
+        for (int c = 0; c < 8; c++)
+          for (int k = 0; k < 9; k++)
+            flat_put_config(2 * layer - 1, 9 * c + k, k % 2 == 0 ? 1 : -1);
+        for (int o = 0; o < 8; o++)
+          flat_put_config(2 * layer, 9 * o, 1);
+      end
+      for (int o = 0; o < 4; o++) begin
+        flat_put_config(STAGES - 1, 10 * o, 1);
+        flat_put_config(STAGES - 1, 10 * o + 1, -1);
+      end
+      for (int o = 0; o < 4; o++)
+        flat_put_config(STAGES - 1, 96 + o, 4 * o - 7);
+      flat_put_frame(2, 512);
+
+      for (int c = 0; c < 8; c++)
+        flat_put_config(0, 96 + c, 255 - int'(FLAT_FEATURES[c]));
+      for (int o = 0; o < 4; o++)
+        flat_put_config(STAGES - 1, 96 + o, 19 - 11 * o);
+      flat_put_frame(2, 300);
+    end else begin
+      case_name = "flat after reset";
+      flat_put_frame(1, 700);
+    end
+
+    words[0] = 32'(word_count);
+    derive_frames();
   endtask
 
   // random numbers, own generator so that every simulator draws the same sequence
@@ -222,13 +392,23 @@ module sru_tb;
   // output stall pattern
   int out_ready_run = 0;
 
+  // long holds of the stall runs
+  localparam int HOLD_CYCLES = 500;
+  longint input_hold_end = 0;
+  longint drain_hold_start = -1;
+  int     hold_column = -1;
+  int     input_holds = 0;
+  int     drain_holds = 0;
+
   // reset trials
-  localparam int TRIALS = 12;
-  trial_kind_t trial_kind  [0:TRIALS-1];
-  int          trial_count [0:TRIALS-1];
-  int          trial_delay [0:TRIALS-1];
-  int          trial = 0;
-  bit          trial_armed = 1'b0;
+  localparam int TRIALS = 24;
+  trial_kind_t  trial_kind  [0:TRIALS-1];
+  trial_event_t trial_event [0:TRIALS-1];
+  int           trial_count [0:TRIALS-1];
+  int           trial_delay [0:TRIALS-1];
+  int           trial = 0;
+  bit           trial_armed = 1'b0;
+  bit           trial_event_seen = 1'b0;
   bit          arm_on_release = 1'b1;
   longint      trigger_cycle = -1;
   bit          hold_out_ready_low = 1'b0;
@@ -268,6 +448,9 @@ module sru_tb;
     accepted_previous = 1'b0;
     held_previous = 1'b0;
     settle_left = -1;
+    input_hold_end = 0;
+    drain_hold_start = -1;
+    hold_column = -1;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       frame_pixels[f] = 0;
       frame_line_flags[f] = 0;
@@ -300,6 +483,7 @@ module sru_tb;
         frame_pixels[frame]++;
         frame_last_pixel[frame] = cycle;
         last_pixel_cycle = cycle;
+        plan_input_hold(frame);
         if (word[29])
           start_drain(frame);
       end else if (frame_state == FRAME_IDLE && word[28]) begin
@@ -313,6 +497,7 @@ module sru_tb;
           frame_pixels[frame] = 1;
           last_pixel_cycle = cycle;
           frame_state = FRAME_ACTIVE;
+          plan_input_hold(frame);
           if (word[29])
             start_drain(frame);
         end
@@ -326,6 +511,26 @@ module sru_tb;
     frame_state = FRAME_DRAIN;
     drain_block_target = frame_first_block[frame] + frame_block_count[frame];
     drain_ack_target = acks_owed;
+    if (pace == PACE_RANDOM) begin
+      drain_hold_start = cycle + longint'(random_range(0, 400));
+      drain_holds++;
+    end
+  endtask
+
+  // In the stall runs every row stops for 500 cycles after its pixel x+3 (x from 0 to W-4), so the
+  // cubic holds vertical columns that no residual can use yet.
+  task automatic plan_input_hold(int frame);
+    int column;
+
+    if (pace != PACE_RANDOM)
+      return;
+    column = (frame_pixels[frame] - 1) % frame_width[frame];
+    if (column == 0)
+      hold_column = random_range(3, frame_width[frame] - 1);
+    if (column == hold_column) begin
+      input_hold_end = cycle + longint'(HOLD_CYCLES);
+      input_holds++;
+    end
   endtask
 
   // output side
@@ -400,27 +605,35 @@ module sru_tb;
   endtask
 
   // reset trials
+  task automatic plan_trial(int index, trial_kind_t kind, trial_event_t event_kind, int count, int delay);
+    trial_kind[index] = kind;
+    trial_event[index] = event_kind;
+    trial_count[index] = count;
+    trial_delay[index] = delay;
+  endtask
+
   task automatic plan_trials();
-    for (int phase = 0; phase < int'(SLOT_CYCLES); phase++) begin
-      trial_kind[phase] = TRIAL_PHASE;
-      trial_count[phase] = random_range(1, pixel_word_count - 1);
-      trial_delay[phase] = phase;
-    end
-    trial_kind[8] = TRIAL_PENDING;
-    trial_count[8] = random_range(1, pixel_word_count / 2);
-    trial_delay[8] = 0;
-    trial_kind[9] = TRIAL_TRANSFER;
-    trial_count[9] = random_range(1, pixel_word_count / 2);
-    trial_delay[9] = 0;
-    trial_kind[10] = TRIAL_CONFIG;
-    trial_count[10] = random_range(1, config_word_count);
-    trial_delay[10] = random_range(0, 3);
-    trial_kind[11] = TRIAL_DRAIN;
-    trial_count[11] = 1;
-    trial_delay[11] = random_range(1, 1600);
+    for (int phase = 0; phase < int'(SLOT_CYCLES); phase++)
+      plan_trial(phase, TRIAL_PHASE, EVENT_PIXEL, random_range(1, pixel_word_count - 1), phase);
+    plan_trial(8, TRIAL_PENDING, EVENT_PIXEL, random_range(1, pixel_word_count / 2), 0);
+    plan_trial(9, TRIAL_TRANSFER, EVENT_PIXEL, random_range(1, pixel_word_count / 2), 0);
+    plan_trial(10, TRIAL_PHASE, EVENT_CONFIG, random_range(1, config_word_count), random_range(0, 3));
+    plan_trial(11, TRIAL_PHASE, EVENT_DRAIN, 1, random_range(1, 1600));
+
+    // resets while blocks stream out, counted from a pixel beat's transfer
+    for (int phase = 0; phase < int'(SLOT_CYCLES); phase++)
+      plan_trial(12 + phase, TRIAL_PHASE, EVENT_BEAT, random_range(1, block_count - 1), phase);
+    plan_trial(20, TRIAL_PENDING, EVENT_BEAT, random_range(1, block_count - 1), random_range(0, 15));
+    plan_trial(21, TRIAL_TRANSFER, EVENT_BEAT, random_range(1, block_count - 1), random_range(0, 15));
+
+    // held long enough for the whole pipeline to stop behind the full block FIFO
+    plan_trial(22, TRIAL_PENDING, EVENT_BEAT, random_range(1, block_count - 1), random_range(64, 400));
+    plan_trial(23, TRIAL_TRANSFER, EVENT_BEAT, random_range(1, block_count - 1), random_range(64, 400));
   endtask
 
   function automatic bit may_offer(int index);
+    if (cycle < input_hold_end)
+      return 1'b0;
     if (pace == PACE_RANDOM)
       return random_next() % 4 != 0;
     if (pace_offset[index] < 0)
@@ -435,6 +648,8 @@ module sru_tb;
       return 1'b0;
     if (pace != PACE_RANDOM)
       return 1'b1;
+    if (drain_hold_start >= 0 && cycle >= drain_hold_start && cycle < drain_hold_start + longint'(HOLD_CYCLES))
+      return 1'b0;
     if (out_ready_run > 0) begin
       out_ready_run--;
       return out_ready;
@@ -454,6 +669,7 @@ module sru_tb;
     out_ready <= 1'b1;
     hold_out_ready_low = 1'b0;
     trial_armed = 1'b0;
+    trial_event_seen = 1'b0;
     trigger_cycle = -1;
   endtask
 
@@ -470,14 +686,18 @@ module sru_tb;
       "line_burst":  begin case_name = "line1080";  pace = PACE_BURST; end
       "widths":      begin case_name = "widths";    pace = PACE_FULL; end
       "config":      begin case_name = "config";    pace = PACE_FULL; end
-      "stall":       begin case_name = seed % 2 == 1 ? "widths" : "config"; pace = PACE_RANDOM; end
+      "stall":       begin case_name = seed % 3 == 1 ? "widths" : seed % 3 == 2 ? "config" : "line1080"; pace = PACE_RANDOM; end
       "malformed":   begin case_name = "malformed"; pace = PACE_FULL; end
       "reset":       begin case_name = "reset";     pace = PACE_FULL; end
+      "flat":        begin case_name = "flat";      pace = PACE_FULL; end
       default:       $fatal(1, "BENCH FAIL unknown test %s", test_name);
     endcase
     $display("run %s seed %0d", test_name, seed);
 
-    load_case();
+    if (test_name == "flat")
+      flat_build_phase(0);
+    else
+      load_case();
     if (test_name == "reset")
       plan_trials();
     start_playthrough();
@@ -577,6 +797,10 @@ module sru_tb;
         end
         begin_reset();
         arm_on_release = 1'b1;
+      end else if (test_name == "flat" && flat_phase == 0) begin
+        flat_phase = 1;
+        flat_build_phase(1);
+        begin_reset();
       end else begin
         if (test_name == "workload") begin
           $display("FIGURE input_cycles_per_pixel %0.3f", input_cycles_per_pixel);
@@ -584,6 +808,8 @@ module sru_tb;
         end else begin
           $display("input cycles per pixel %0.3f, lag excess %0d cycles", input_cycles_per_pixel, worst_lag_excess);
         end
+        if (pace == PACE_RANDOM)
+          $display("%0d input holds and %0d drain holds of %0d cycles", input_holds, drain_holds, HOLD_CYCLES);
         if ((test_name == "line_even" || test_name == "line_burst") && worst_lag_excess > LAG_LIMIT)
           fail($sformatf("lag excess %0d cycles over the limit of %0d", worst_lag_excess, LAG_LIMIT));
         end_run();
@@ -601,38 +827,41 @@ module sru_tb;
       out_ready <= next_out_ready();
 
       if (trial_armed)
-        reset_trigger(accepted);
+        reset_trigger(accepted, transferred && out_data[42] === 1'b0);
     end
   end
 
   // trigger of the armed reset trial, on the state after this edge
-  task automatic reset_trigger(bit accepted);
+  task automatic reset_trigger(bit accepted, bit pixel_beat);
     logic [31:0] word;
+    bit          event_now;
 
     word = words[next_word];
-    case (trial_kind[trial])
-      TRIAL_PHASE, TRIAL_CONFIG, TRIAL_DRAIN: begin
-        if (trigger_cycle < 0 && accepted) begin
-          if ((trial_kind[trial] == TRIAL_PHASE && word[31:30] == 2'b00 && pixels_accepted == trial_count[trial]) ||
-              (trial_kind[trial] == TRIAL_CONFIG && word[31:30] == 2'b01 && configs_accepted == trial_count[trial]) ||
-              (trial_kind[trial] == TRIAL_DRAIN && frame_state == FRAME_DRAIN))
-            trigger_cycle = cycle + longint'(trial_delay[trial]);
-        end
-      end
-      TRIAL_PENDING, TRIAL_TRANSFER: begin
-        if (!hold_out_ready_low && accepted && word[31:30] == 2'b00 && pixels_accepted == trial_count[trial]) begin
-          hold_out_ready_low = 1'b1;
-          out_ready <= 1'b0;
-        end
-        if (hold_out_ready_low && held_previous)
-          trigger_cycle = cycle;
-      end
-      default: ;
+    case (trial_event[trial])
+      EVENT_PIXEL:  event_now = accepted && word[31:30] == 2'b00 && pixels_accepted == trial_count[trial];
+      EVENT_CONFIG: event_now = accepted && word[31:30] == 2'b01 && configs_accepted == trial_count[trial];
+      EVENT_DRAIN:  event_now = accepted && frame_state == FRAME_DRAIN;
+      default:      event_now = pixel_beat && rx_blocks == trial_count[trial];
     endcase
 
+    if (event_now && !trial_event_seen) begin
+      trial_event_seen = 1'b1;
+      if (trial_kind[trial] == TRIAL_PHASE) begin
+        trigger_cycle = cycle + longint'(trial_delay[trial]);
+      end else begin
+        hold_out_ready_low = 1'b1;
+        out_ready <= 1'b0;
+      end
+    end
+
+    // a held beat, kept for the trial's delay
+    if (trial_kind[trial] != TRIAL_PHASE && hold_out_ready_low && held_previous && trigger_cycle < 0)
+      trigger_cycle = cycle + longint'(trial_delay[trial]);
+
     if (trigger_cycle >= 0 && cycle >= trigger_cycle) begin
-      $display("reset trial %0d: kind %s, count %0d, delay %0d, at cycle %0d with %0d blocks and %0d acknowledgments out",
-               trial, trial_kind[trial].name(), trial_count[trial], trial_delay[trial], cycle, rx_blocks, rx_acks);
+      $display("reset trial %0d: %s at %s %0d, delay %0d, at cycle %0d with %0d blocks and %0d acknowledgments out",
+               trial, trial_kind[trial].name(), trial_event[trial].name(), trial_count[trial], trial_delay[trial], cycle,
+               rx_blocks, rx_acks);
       begin_reset();
       arm_on_release = 1'b0;
       if (trial_kind[trial] == TRIAL_PENDING)
