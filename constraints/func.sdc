@@ -47,8 +47,12 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 100 [get_ports rst_n]
 
 # scan chain ends, with the budgets of shift mode
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 
+# Each scan_in drives only the SI pin of its chain's first flop, whose next state does not depend
+# on SI while scan_en is held at 0. The SI check in the Liberty ignores that condition, so scan_in
+# is held too. scan_out leaves through an AND with scan_en and is constant in this mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -125,9 +125,12 @@ foreach span [lsort -real -index 0 [concat $south [list [list $core_urx $core_ur
 }
 set_io_pin_constraint -pin_names clk -region bottom:[format "%.3f-%.3f" [expr {$clock_x - 1}] [expr {$clock_x + 1}]]
 
-# reset and scan between the luma store and layer 1
+# reset beside the clock, because it must reach in_ready on the west edge and out_valid on the east edge
+set_io_pin_constraint -pin_names rst_n -region bottom:[format "%.3f-%.3f" [expr {$clock_x + 1.5}] [expr {$clock_x + 3.5}]]
+
+# scan between the luma store and layer 1
 set luma_east [expr {$core_llx + $sram_width}]
-set_io_pin_constraint -pin_names [concat rst_n [port_names {scan_*}]] \
+set_io_pin_constraint -pin_names [port_names {scan_*}] \
   -region bottom:[format "%.3f-%.3f" [expr {$luma_east + 0.5}] [expr {$luma_east + $gap - 0.5}]]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -2,6 +2,7 @@ set_routing_layers -signal M1-M7
 
 # global placement around the fixed slices
 global_placement -timing_driven -density 0.70
+source flow/scan_stitch.tcl
 
 # electrical repair on placement parasitics
 estimate_parasitics -placement

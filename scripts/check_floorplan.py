@@ -13,6 +13,7 @@ KEEPOUT_UM = 20.0
 KEEPOUT_X_SHARE = 0.65
 CHANNEL_UM = 16.0
 TOP_SIGNAL_LAYER = 7
+SCAN_CHAINS = 16
 NORTH = {"N", "FN"}
 SOUTH = {"S", "FS"}
 PINS_EAST = {"FN", "S"}
@@ -163,6 +164,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--chains", help="chain table, by default scan_chains.txt beside the DEF")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef_dir)
@@ -286,13 +288,14 @@ def main():
         elif name.startswith("out_"):
             if edge != "east" or not south_top <= y <= north_bottom:
                 faults.append(f"{name} on the {edge} edge at y {y:.2f}")
-        elif name == "clk":
+        elif name in ("clk", "rst_n"):
+            # the reset stands beside the clock, midway between the two link edges
             gaps = [(left_end, right_start) for (_, left_end), (right_start, _) in zip(south_spans, south_spans[1:])]
             gaps.append((south_spans[-1][1], die[2]))
             nearest = min(gaps, key=lambda gap: abs((gap[0] + gap[1]) / 2 - (die[0] + die_width / 2)))
             if edge != "south" or not nearest[0] <= x <= nearest[1]:
-                faults.append(f"clk on the {edge} edge at x {x:.2f}, not in the gap {nearest[0]:.2f} to {nearest[1]:.2f}")
-        elif name == "rst_n" or name.startswith("scan_"):
+                faults.append(f"{name} on the {edge} edge at x {x:.2f}, not in the gap {nearest[0]:.2f} to {nearest[1]:.2f}")
+        elif name.startswith("scan_"):
             if edge != "south" or not luma_east <= x <= first_layer_west:
                 faults.append(f"{name} on the {edge} edge at x {x:.2f}")
         else:
@@ -332,6 +335,73 @@ def main():
             faults += 1
             first = first or name
     check("scan enable", bool(scan) and not faults, f"{faults} scan flops not on scan_en" + (f", first {first}" if first else ""))
+
+    # scan chains, traced from scan_in to scan_out against the chain table
+    def scan_reach(net, inverted):
+        reached, others = [], 0
+        stack = [(net, inverted)]
+        while stack:
+            net, inverted = stack.pop()
+            for inst, pin in layout.nets.get(net, []):
+                master = layout.components.get(inst, ("",))[0]
+                if pin in ("Y", "QN"):
+                    continue
+                if inst == "PIN":
+                    if re.match(r"scan_out\[\d+\]$", pin):
+                        reached.append((pin, inverted))
+                elif pin == "SI" and master.startswith("SDFH"):
+                    reached.append((inst, inverted))
+                elif pin == "A" and re.match(r"(BUF|HB)", master):
+                    stack.append((pin_net.get((inst, "Y")), inverted))
+                elif pin == "A" and re.match(r"INV", master):
+                    stack.append((pin_net.get((inst, "Y")), not inverted))
+                elif pin == "A" and master.startswith("AND2") and inst.startswith("scan_out_gate"):
+                    stack.append((pin_net.get((inst, "Y")), inverted))
+                else:
+                    others += 1
+        return reached, others
+
+    chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
+    table = collections.defaultdict(list)
+    faults = []
+    try:
+        with open(chains_path) as text:
+            if text.readline().split() != ["chain", "position", "instance", "inversions"]:
+                faults.append(f"{chains_path} lacks the title line")
+            for line in text:
+                chain, position, name, inversions = line.split()
+                table[int(chain)].append((int(position), name, int(inversions) % 2))
+    except (OSError, ValueError) as error:
+        faults.append(f"{chains_path}: {error}")
+    lengths = []
+    on_chain = collections.Counter()
+    for chain in range(SCAN_CHAINS):
+        listed = [(name, parity) for position, name, parity in sorted(table.get(chain, []))]
+        reached, others = scan_reach(pin_net.get(("PIN", f"scan_in[{chain}]")), False)
+        if others:
+            faults.append(f"scan_in[{chain}] reaches {others} pins besides its chain")
+        traced = []
+        while len(reached) == 1 and reached[0][0] in layout.components and len(traced) <= len(scan):
+            inst, inverted = reached[0]
+            traced.append((inst, int(not inverted)))
+            reached, others = scan_reach(pin_net.get((inst, "QN")), not inverted)
+        if len(reached) != 1 or reached[0][0] != f"scan_out[{chain}]":
+            faults.append(f"chain {chain} breaks after {len(traced)} flops at {reached[:2] or 'nothing'}")
+        if traced != listed:
+            wrong = next((index for index, (a, b) in enumerate(zip(traced, listed)) if a != b), min(len(traced), len(listed)))
+            faults.append(f"chain {chain} differs from the table at position {wrong}")
+        lengths.append(len(traced))
+        on_chain.update(inst for inst, parity in traced)
+    missing = [name for name in scan if on_chain[name] == 0]
+    repeated = [name for name, count in on_chain.items() if count > 1]
+    if missing or repeated:
+        faults.append(f"{len(missing)} scan flops on no chain, {len(repeated)} on more than one")
+    if len(table) != SCAN_CHAINS:
+        faults.append(f"the table lists {len(table)} chains")
+    if lengths and max(lengths) - min(lengths) > 1:
+        faults.append(f"chains of {min(lengths)} to {max(lengths)} flops")
+    check("scan chains", bool(scan) and not faults, "; ".join(faults[:4]) or
+          f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops, every scan flop on one, as the table lists")
 
     # routing layers, in the flow and in the layout
     settings = []
