@@ -167,7 +167,7 @@ proc place_group {x edge registers unit column pitch} {
 # half, bit 0 at the band edge that faces the SRAM read pins, one column group per
 # lane or channel. The groups move sideways as a whole to clear the keep-out.
 set window_registers {window_q snapshot_q}
-set lane_registers {lane_weight_q lane_product_q lane_acc_q lane_result_q}
+set lane_registers {lane_weight_q lane_partial_q lane_product_q lane_acc_q lane_result_q}
 set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set half_rows [expr {[llength $band_rows] / 2}]
 
@@ -218,12 +218,19 @@ foreach unit [concat first [lsort -integer [lmap key [array names sram *,a0] { l
   if {$unit eq "first"} {
     set centre [expr {$luma_east + [ord::microns_to_dbu 2]}]
   } elseif {$unit eq "output"} {
-    set centre [expr {$core_urx - [ord::microns_to_dbu 2]}]
+    # room for the taps and end cells that push a column east at the core edge
+    set centre [expr {$core_urx - [ord::microns_to_dbu 4]}]
   } else {
     set centre [expr {([$sram($unit,a0) xMax] + [$sram($unit,b0) xMin]) / 2}]
   }
 
-  foreach {edge registers} [list north $window_registers south $lane_registers] {
+  # the output layer has no window, so its lanes take the north half, east of
+  # the last layer's window columns, where the south half is full of that layer's lanes
+  set edges [list north $window_registers south $lane_registers]
+  if {$unit eq "output"} {
+    set edges [list north $lane_registers]
+  }
+  foreach {edge registers} $edges {
     set groups [group_count $unit $registers]
     if {!$groups} continue
     set bits [group_bits $unit $registers]
@@ -231,7 +238,10 @@ foreach unit [concat first [lsort -integer [lmap key [array names sram *,a0] { l
     if {$pitch < 1} {
       error "slices: $bits bits of unit $unit do not fit in half the band"
     }
-    set group_width [expr {[llength $registers] * $flop_width + $flop_width}]
+    # the output lanes cross two tap columns at the east end, so they get a
+    # second spare flop width to step past a tap and keep their line
+    set spare [expr {$unit eq "output" ? 2 : 1}]
+    set group_width [expr {([llength $registers] + $spare) * $flop_width}]
     set width [expr {$groups * $group_width}]
     switch $unit {
       first { set start $centre }
@@ -239,6 +249,15 @@ foreach unit [concat first [lsort -integer [lmap key [array names sram *,a0] { l
       default { set start [expr {$centre - $width / 2}] }
     }
     set start [clear_keepout $start $width $edge $bits $pitch]
+
+    # and east of the last layer's columns on that edge
+    if {$unit eq "output" && [info exists edge_end($edge)]} {
+      set start [expr {max($start, $edge_end($edge) + [ord::microns_to_dbu 1])}]
+      if {$start + $width > $core_urx} {
+        error "slices: the output lanes do not fit east of the last layer's lanes ([ord::dbu_to_microns $start] + [ord::dbu_to_microns $width] um)"
+      }
+    }
+    set edge_end($edge) [expr {$start + $width}]
     for {set column 0} {$column < $groups} {incr column} {
       place_group [expr {$start + $column * $group_width}] $edge $registers $unit $column $pitch
     }

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-LANE_REGISTERS = ("lane_weight_q", "lane_product_q", "lane_acc_q", "lane_result_q")
+LANE_REGISTERS = ("lane_weight_q", "lane_partial_q", "lane_product_q", "lane_acc_q", "lane_result_q")
 WINDOW_REGISTERS = ("window_q", "snapshot_q")
 LANES = {"output": 4}
 CHANNELS = {"first": 1}
