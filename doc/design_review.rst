@@ -59,7 +59,9 @@ added R10. Runs are named by their testbench plusargs (``test=NAME``).
        covers the reset registers and the gates.
      - ``test=reset`` runs (reset at every slot phase, at the minimum length,
        from a random start state, with an access in the first cycle after
-       reset). The four-state reset simulation is not built yet.
+       reset), and the four-state reset simulation (``make reset-xcheck``),
+       which fails on an unknown ``in_ready``, ``out_valid`` or ``out_data``
+       after reset
    * - R5
      - A registered ``out_ready``: the FIFO holds A and B, A transfers at
        cycle t, and the output register for t+1 loads without seeing
@@ -116,6 +118,8 @@ added R10. Runs are named by their testbench plusargs (``test=NAME``).
        Its free space is part of the luma store's readiness, and so of
        ``in_ready``. The luma store runs LAYERS + 1 drain rows of its own,
        paced by the same space.
-     - ``test=line_even`` (9.43 cycles per pixel), ``test=stall`` runs
-       (random input gaps and output stalls, including the drain), and the
-       cubic's assertion that no residual finds its vertical columns missing
+     - ``test=stall`` runs (``in_valid`` held low for 500 cycles after
+       pixel x+3 of every row, ``out_ready`` held low for 500 cycles in every
+       drain, random gaps and stalls), ``test=line_even`` (9.43 cycles per
+       pixel), and the cubic's assertion that no residual finds its vertical
+       columns missing

@@ -29,9 +29,11 @@ Port                  Direction  Width  Edge   Function
 ====================  =========  =====  =====  ==============================================
 
 A transfer takes place at a rising edge of ``clk`` where valid and ready are
-both high. ``scan_en`` must be held low in functional operation. In the RTL
-the scan chains are not yet stitched, ``scan_in`` is unused and ``scan_out``
-is driven low. The chains are added after synthesis.
+both high. ``scan_en`` must be held low in functional operation, and
+``scan_out`` is then low. The scan chains are stitched in the layout: chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` through the flops that the
+chain table of the layout lists in order, with the inversions it gives. In
+the RTL ``scan_in`` is unused and ``scan_out`` is driven low.
 
 Input words
 -----------

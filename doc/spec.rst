@@ -162,8 +162,10 @@ and the requantizer rounds, shifts and limits the sum. A pointwise stage has
 one lane for each output channel. Each lane selects its weight for the
 channel in flight ahead of time, multiplies it with the broadcast 8-bit
 channel value, and adds the product to its 24-bit accumulator in one cycle.
-After the eighth channel each lane adds its bias, rounds, shifts and limits,
-and the eight results form one feature beat. The output layer is a pointwise
+The bias enters with the first channel's product, and after the eighth
+channel each lane rounds, shifts and limits, and the eight results form one
+feature beat. Every multiply takes two register stages: two nibble products
+in the first and their sum in the second. The output layer is a pointwise
 stage with four lanes and the limit -512 .. 511.
 
 Each stage's weights, bias and shift are registers of the stage, written from
@@ -300,10 +302,13 @@ register's load enable and the block FIFO's pop, and ``in_ready`` and
 ``out_valid`` come straight from registers, gated only by ``rst_n``.
 
 ``rst_n`` has the longest path: from the south-edge pin to the AND gates at
-``in_ready`` on the west edge and ``out_valid`` on the east edge, about
-400 um of wire. With the 355 ps output budget and 20 ps of uncertainty,
+``in_ready`` on the west edge and ``out_valid`` on the east edge. Its pin
+stands beside ``clk`` in the middle of the south edge, so each of the two
+paths is about 290 um of wire. From the west end of the south edge, where the
+scan ports stand, the path to ``out_valid`` was about 415 um and missed by
+24 ps at placement. With the 355 ps output budget and 20 ps of uncertainty,
 a 100 ps input budget leaves 239 ps for that wire and one gate, which a
-buffered M5 or M6 route of 400 um meets at SS. The SoC's reset controller
+buffered route of 290 um meets at SS. The SoC's reset controller
 drives ``rst_n`` from a register beside the macro, so 100 ps is enough for
 it.
 
@@ -341,7 +346,8 @@ Feature                Place
 Input link pins        West edge, centered on the middle band
 Output link pins       East edge, centered on the middle band
 ``clk``                South edge, in the row gap nearest the die center
-``rst_n``, scan ports  South edge, in the gap between the luma store and layer 1
+``rst_n``              South edge, beside ``clk``
+Scan ports             South edge, in the gap between the luma store and layer 1
 Keep-out               20 x 20 um, centered at mid-height and 0.65 x width from
                        the west edge, no cells and no M1 to M4 shapes
 =====================  ==========================================================
