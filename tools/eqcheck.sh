@@ -56,8 +56,10 @@ clock: ['clk']
 constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 8
+# datapath registers that no reset sets take any value that the reset leaves open
+unset_registers: chosen_after_reset
 hints: ['$stages']
-budget_wall_s: 1200
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
 threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
