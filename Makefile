@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_UNITS  := sru_input_link sru_luma_store sru_first_layer sru_ds_layer sru_output_layer sru_cubic sru_output_link
 PYTHON       ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
@@ -15,13 +16,30 @@ export SDC_FUNC  := constraints/func.sdc
 NETLIST   := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan.odb
 PLACED    := $(BUILD)/place.odb
+CLOCKED   := $(BUILD)/cts.odb
+GROUTED   := $(BUILD)/groute.odb
+ROUTED    := $(BUILD)/route.odb
+ECO       := $(BUILD)/eco.odb
+FINAL     := $(BUILD)/final.odb
+GDS       := $(BUILD)/final.gds
+VIEWS     := $(BUILD)/views
 
-.PHONY: synth floorplan place image checks clean FORCE
+# slow corner alone up to placement, slow and fast from the clock tree on
+CORNERS   := ss ff
+
+.PHONY: synth floorplan place cts groute route eco final gds views clock_report image checks clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
+cts: $(CLOCKED)
+groute: $(GROUTED)
+route: $(ROUTED)
+eco: $(ECO)
+final: $(GDS)
+gds: $(GDS)
+views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 image: $(BUILD)/place.png
 
 # A stage runs again only when the content of its inputs changes: its stamp is
@@ -34,7 +52,12 @@ endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/floorplan.tcl flow/scan.tcl flow/power.tcl
-PLACE_INPUTS     := $(FLOORPLAN) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/slices.tcl flow/place.tcl
+PLACE_INPUTS     := $(FLOORPLAN) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/slices.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS       := $(PLACED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/clock.tcl flow/report.tcl
+GROUTE_INPUTS    := $(CLOCKED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/global_route.tcl flow/report.tcl
+ROUTE_INPUTS     := $(GROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/route.tcl flow/report.tcl
+ECO_INPUTS       := $(ROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/eco.tcl flow/report.tcl
+FINAL_INPUTS     := $(ECO) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/final.tcl scripts/gds_merge.py
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(TOP) $(SYNTH_UNITS))
@@ -44,6 +67,21 @@ $(BUILD)/floorplan.sum: $(NETLIST) FORCE
 
 $(BUILD)/place.sum: $(FLOORPLAN) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(BUILD)/cts.sum: $(PLACED) FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/groute.sum: $(CLOCKED) FORCE
+	$(call stamp,$(GROUTE_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/route.sum: $(GROUTED) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/eco.sum: $(ROUTED) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/final.sum: $(ECO) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION) $(CORNERS))
 
 # synthesis
 $(NETLIST): $(BUILD)/synth.sum
@@ -62,6 +100,60 @@ $(PLACED): $(BUILD)/place.sum
 	STAGE=place STAGE_INPUT=$(FLOORPLAN) STAGE_SCRIPTS="flow/slices.tcl flow/place.tcl" \
 	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/place.log 2>&1 || { tail -n 20 $(BUILD)/place.log; exit 1; }
 
+# a later stage runs one layout session on the stage before, with its own scripts and reports
+stage = STAGE=$(1) STAGE_INPUT=$(2) STAGE_SCRIPTS="$(3)" STAGE_REPORTS=flow/report.tcl PARASITICS=$(4) \
+	  CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=$(if $(filter cts,$(1)),0,1) $(PNR_RUN) flow/stage.tcl > $(BUILD)/$(1).log 2>&1 || { tail -n 20 $(BUILD)/$(1).log; exit 1; }
+clock_report = CORNERS="$(2)" CLOCK_TREE_BUILT=1 STAGE_INPUT=$(1) PARASITICS=$(3) CLOCK_LIMITS=$(if $(filter final,$(notdir $(basename $(1)))),1,0) \
+	  $(PNR_RUN) scripts/clock_report.tcl
+
+# clock tree, SRAM clock arrivals, setup and hold repair
+$(CLOCKED): $(BUILD)/cts.sum
+	$(call stage,cts,$(PLACED),flow/clock.tcl,placement)
+	$(call clock_report,$@,$(CORNERS),placement) > $(BUILD)/cts_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/cts_clock.rpt; exit 1; }
+	$(call clock_report,$@,tt,placement) >> $(BUILD)/cts_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/cts_clock.rpt; exit 1; }
+	grep -h '^clock:\|^timing:' $(BUILD)/cts.log $(BUILD)/cts_clock.rpt
+
+# global route and repair on its parasitics
+$(GROUTED): $(BUILD)/groute.sum
+	$(call stage,groute,$(CLOCKED),flow/global_route.tcl,global_routing)
+	grep -h 'GRT-9010\|^timing:' $(BUILD)/groute.log
+
+# detailed route and fillers
+$(ROUTED): $(BUILD)/route.sum
+	$(call stage,route,$(GROUTED),flow/route.tcl,extracted)
+	grep -h '^timing:' $(BUILD)/route.log
+
+# last repairs on the routed layout
+$(ECO): $(BUILD)/eco.sum
+	$(call stage,eco,$(ROUTED),flow/eco.tcl,extracted)
+	grep -h '^timing:' $(BUILD)/eco.log
+
+# final database, netlist, abstract, constraints and GDS
+$(FINAL): $(BUILD)/final.sum
+	$(call stage,final,$(ECO),flow/final.tcl,extracted)
+	$(call clock_report,$@,$(CORNERS),extracted) > $(BUILD)/final_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/final_clock.rpt; exit 1; }
+	$(call clock_report,$@,tt,extracted) >> $(BUILD)/final_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/final_clock.rpt; exit 1; }
+
+$(GDS): $(FINAL)
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(BUILD)/final.def --top $(TOP) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --allow-empty 'fakeram7_.*' --output $@ > $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
+
+# timing views and parasitics by corner, each in a session of its own
+$(VIEWS)/func_no_drivers.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(VIEWS)/func_no_drivers.sdc flow/views.tcl
+	CORNERS=$* CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) SDC=$(VIEWS)/func_no_drivers.sdc \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
+
 # layout picture
 $(BUILD)/place.png: $(PLACED) flow/image.tcl
 	DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -n 20 $(BUILD)/image.log; exit 1; }
@@ -72,3 +164,34 @@ checks: $(PLACED)
 
 clean:
 	rm -rf $(BUILD)
+
+# equivalence of the last netlist of the flow with the RTL
+PLACED_NETLIST := $(BUILD)/place.v
+FINAL_NETLIST  := $(BUILD)/final_logic.v
+
+$(PLACED_NETLIST): $(PLACED) flow/write_netlist.tcl
+	STAGE_INPUT=$(PLACED) NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1 || { tail -n 20 $(BUILD)/write_netlist.log; exit 1; }
+
+$(FINAL_NETLIST): $(FINAL) flow/write_netlist.tcl
+	STAGE_INPUT=$(FINAL) NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_final_netlist.log 2>&1 || { tail -n 20 $(BUILD)/write_final_netlist.log; exit 1; }
+
+.PHONY: equivalence routed-checks test scan-sim reset-xcheck
+equivalence: $(FINAL_NETLIST)
+	STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
+
+# CI rules on the routed layout
+routed-checks: $(FINAL)
+	CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) DRC_REPORT=$(BUILD)/eco_drc.rpt \
+	  $(PNR_RUN) scripts/check_routed.tcl
+
+# scan shift through every chain of the placed netlist
+scan-sim: $(PLACED_NETLIST)
+	SIM_RUN="$(SIM_RUN)" scripts/scan_shift $(BUILD) $(PLACED_NETLIST)
+
+# four-state simulation: no unknown control output after reset
+reset-xcheck:
+	SRU_XSIM="$(XSIM_RUN)" bash tb/reset_xcheck.sh
+
+# the checks that CI runs
+test:
+	bash scripts/test.sh

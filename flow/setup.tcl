@@ -13,13 +13,20 @@ if {[string match *.odb $::env(STAGE_INPUT)]} {
   read_lef $platform/lef/fakeram7_256x256.lef
 }
 
-# slow corner
-foreach flavour {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*]] 0]
-  }
+# corners, the slow one first for setup and the fast one for hold from the clock tree on
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {L SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_[string toupper $corner]_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram7_256x256.lib
+}
 
 if {![string match *.odb $::env(STAGE_INPUT)]} {
   read_verilog $::env(STAGE_INPUT)
@@ -29,5 +36,11 @@ if {![string match *.odb $::env(STAGE_INPUT)]} {
 # the platform bars its fractional sizes, and DFFHQx4 has no scan twin
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
-read_sdc constraints/func.sdc
+# port budgets follow the tree once it is built
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 source $platform/setRC.tcl
+
+# Hold is repaired to this margin above the SDC's own uncertainty, for the early wires that routing
+# and extraction change, and for the top level's flat timing, which reads hold inside a block worse.
+set hold_margin 10
