@@ -257,6 +257,15 @@ derates and extracted parasitics. The fakeram7_256x256 view is typical-only
 (218 ps clock to output, 50 ps setup and hold at every corner), so it takes
 a 10% derate, and every figure that rests on it is an estimate.
 
+Hold is repaired to a margin of 10 ps above the 8 ps uncertainty, at SS and
+FF, from the clock tree on. The margin covers the early wire delay that
+changes between the global-route estimate and extraction after detailed
+routing, and the 4 to 6 ps by which flat timing at the top level reads hold
+inside a block worse than the block alone. Each SRAM's clock gate is fed from
+the ungated tree through a buffer at the feeding net's driver, with delay
+buffers beside the gate, so each SRAM clock arrives early by the hold its
+inputs lack plus 15 ps.
+
 Reset
 -----
 
