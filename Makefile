@@ -27,7 +27,7 @@ VIEWS     := $(BUILD)/views
 # slow corner alone up to placement, slow and fast from the clock tree on
 CORNERS   := ss ff
 
-.PHONY: synth floorplan place cts groute route eco final gds views clock_report image checks clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views handoff vt-share clock_report image checks clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -154,6 +154,19 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL) $(VIEWS)/func_no_drivers.sdc flow/views.tcl
 	CORNERS=$* CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) SDC=$(VIEWS)/func_no_drivers.sdc \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
 
+# constraints by mode, with the port budgets on the routed clock tree
+$(VIEWS)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc flow/write_sdc.tcl
+	CORNERS=ss CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) SDC=constraints/$*.sdc SDC_OUTPUT=$@ \
+	  $(PNR_RUN) flow/write_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS)/sdc_$*.log; exit 1; }
+
+# hand-off views: GDS, abstract, Liberty and SPEF by corner, scan netlist and chains, constraints by mode
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_ss.spef $(TOP)_ff.spef \
+  $(TOP)_scan.v $(TOP)_scan_chains.txt $(TOP)_func.sdc $(TOP)_shift.sdc
+handoff: $(GDS) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+	cp $(GDS) $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/scan_chains.txt $(VIEWS)/$(TOP)_scan_chains.txt
+	cd $(VIEWS) && ls -l $(HANDOFF_FILES)
+
 # layout picture
 $(BUILD)/place.png: $(PLACED) flow/image.tcl
 	DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -n 20 $(BUILD)/image.log; exit 1; }
@@ -178,6 +191,10 @@ $(FINAL_NETLIST): $(FINAL) flow/write_netlist.tcl
 .PHONY: equivalence routed-checks test scan-sim reset-xcheck
 equivalence: $(FINAL_NETLIST)
 	STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
+
+# Vt mix of the final netlist
+vt-share: $(FINAL_NETLIST)
+	$(PYTHON) scripts/cell_counts.py --lef-dir $(PLATFORM_DIR)/lef --max-slvt 32 $(FINAL_NETLIST)
 
 # CI rules on the routed layout
 routed-checks: $(FINAL)

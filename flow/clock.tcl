@@ -213,6 +213,7 @@ set_net_routing -layers M5-M7 [get_nets $reset_nets]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_input_hold -hold_margin $hold_margin
 
 # legal placement
 detailed_placement

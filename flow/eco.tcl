@@ -28,6 +28,7 @@ foreach term [$block getBTerms] {
 repair_design
 repair_timing -setup -skip_pin_swap -few_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_scan_input_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 1800

@@ -5,6 +5,5 @@ file mkdir $views
 write_verilog $build/final.v
 write_verilog $views/$::env(TOP)_scan.v
 
-# abstract and constraints for the top level
+# abstract for the top level
 write_abstract_lef $views/$::env(TOP).lef
-write_sdc $views/$::env(TOP)_func.sdc

@@ -112,8 +112,9 @@ for {set sector 0} {$sector < $chains} {incr sector} {
     incr position
   }
 
-  # Each chain leaves through an AND with scan_en in place of the port buffer of synthesis, so
-  # that scan_out stays low in functional mode as in the RTL and case analysis stops the path.
+  # Each chain leaves through an AND with scan_en and a buffer in place of the port buffer of
+  # synthesis, so that scan_out stays low in functional mode as in the RTL and case analysis
+  # stops the path.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set location ""
   foreach iterm [$out_net getITerms] {
@@ -133,7 +134,15 @@ for {set sector 0} {$sector < $chains} {incr sector} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $link
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+
+  # output buffer at the pin
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  $out_buffer setLocation {*}$location
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $gated
+  [$out_buffer findITerm Y] connect $out_net
 
   # chain ends, for the log
   foreach end [list [lindex $order 0] [lindex $order end]] {

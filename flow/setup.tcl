@@ -44,3 +44,13 @@ source $platform/setRC.tcl
 # Hold is repaired to this margin above the SDC's own uncertainty, for the early wires that routing
 # and extraction change, and for the top level's flat timing, which reads hold inside a block worse.
 set hold_margin 10
+
+# The chain inputs are held at 0 in functional mode, so the paths from them into the first flops
+# of the chains get their hold repair with that case lifted. Their setup budget is shift mode's,
+# which this session does not load, so setup misses are allowed on them.
+proc repair_scan_input_hold {args} {
+  set inputs [get_ports {scan_in[*]}]
+  unset_case_analysis $inputs
+  repair_timing -hold -allow_setup_violations {*}$args
+  set_case_analysis 0 $inputs
+}

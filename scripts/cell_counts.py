@@ -36,6 +36,7 @@ def unit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--max-slvt", type=float, help="fail above this share of SLVT cells, in percent")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
@@ -45,6 +46,7 @@ def main():
     slvt = collections.Counter()
     area = collections.Counter()
     macros = collections.Counter()
+    physical = 0
     with open(args.netlist) as netlist:
         for line in netlist:
             match = INSTANCE.match(line)
@@ -54,6 +56,9 @@ def main():
             if master not in areas:
                 sys.exit(f"cell_counts: {master} has no LEF size")
             unit = unit_of(name)
+            if master.startswith(("FILLER", "TAPCELL", "DECAP")):
+                physical += 1
+                continue
             if not master.endswith(("_L", "_SL", "_R")):
                 macros[unit] += 1
                 continue
@@ -71,8 +76,18 @@ def main():
         share = 100.0 * slvt[unit] / cells[unit] if cells[unit] else 0.0
         print(f"{unit:<16} {cells[unit]:>8} {flops[unit]:>7} {area[unit]:>10.1f} {share:>7.1f} {macros[unit]:>6}")
     total = sum(cells.values())
+    share = 100.0 * sum(slvt.values()) / total
     print(f"{'total':<16} {total:>8} {sum(flops.values()):>7} {sum(area.values()):>10.1f} "
-          f"{100.0 * sum(slvt.values()) / total:>7.1f} {sum(macros.values()):>6}")
+          f"{share:>7.1f} {sum(macros.values()):>6}")
+    if physical:
+        print(f"filler, tap and decap cells left out: {physical}")
+
+    # Vt mix of the specification
+    if args.max_slvt is not None:
+        verdict = "within" if share <= args.max_slvt else "over"
+        print(f"SLVT share {share:.1f}% of {total} cells, {verdict} the limit of {args.max_slvt:g}%")
+        if share > args.max_slvt:
+            sys.exit(1)
 
 
 if __name__ == "__main__":
