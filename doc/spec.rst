@@ -330,9 +330,19 @@ Floorplan
 
 The starting utilization is (synthesized standard-cell area + macro area) /
 core area = 63%, as OpenROAD's floorplan computes it, and the width is 1.3
-times the height. With 14 x 2,793 um2 of SRAM and an estimated 13,000 um2 of
-cells, the core is about 83,000 um2, or 328 x 252 um. The outline is
-recomputed from the first synthesis and fixed at RTL freeze.
+times the height. The RTL is frozen, and the outline is fixed from the
+frozen netlist, whose cells and SRAMs take 51,755.6 um2 at the floorplan.
+
+=============  ============================  ===================
+Outline        Size                          Area
+=============  ============================  ===================
+Die            331.118 x 255.703 um          84,668 um2
+Core           326.754 x 251.370 um          82,136 um2
+=============  ============================  ===================
+
+The core starts 2.16 um inside the die on every side and is cut into whole
+sites and rows, which gives 63.0% at the start. Later RTL changes need a
+reason from a report, a review or a failing test, and keep this outline.
 
 The SRAMs stand in a north row and a south row of seven, each flush with the
 core edge and 84 um tall, so a band about 84 um tall runs through the middle.

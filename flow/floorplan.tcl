@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# outline from the starting utilization, width 1.3 times height
-initialize_floorplan -utilization 63 -aspect_ratio [expr {1 / 1.3}] -core_space 2.16 -site asap7sc7p5t
+# Outline frozen with the RTL. It is the one that 63% starting utilization of the frozen netlist
+# gives with the core 1.3 times as wide as it is high, so it no longer follows the cell area.
+initialize_floorplan -die_area {0 0 331.118 255.703} -core_area {2.160 2.160 328.958 253.543} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
