@@ -27,7 +27,7 @@ VIEWS     := $(BUILD)/views
 # slow corner alone up to placement, slow and fast from the clock tree on
 CORNERS   := ss ff
 
-.PHONY: synth floorplan place cts groute route eco final gds views handoff vt-share clock_report image checks clean FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views handoff vt-share clock_report image checks final-checks clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -174,6 +174,10 @@ $(BUILD)/place.png: $(PLACED) flow/image.tcl
 checks: $(PLACED)
 	$(PYTHON) scripts/check_slices.py --def $(BUILD)/place.def --lef-dir $(PLATFORM_DIR)/lef
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --netlist $(NETLIST) --lef-dir $(PLATFORM_DIR)/lef --flow flow
+
+# slices again after the last ECO
+final-checks: $(FINAL)
+	$(PYTHON) scripts/check_slices.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef
 
 clean:
 	rm -rf $(BUILD)

@@ -1,8 +1,5 @@
 #!/bin/bash
-# the project's test: model, testbench, coverage and mutants through the
-# sign-off command, the layout at full size through detailed routing and GDS,
-# the CI rules on the routed layout, the early sign-off, equivalence of the
-# final netlist and the floorplan, slice and chain checks
+# the project's test, as CI runs it
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +39,7 @@ flow=$!
 step model python3 -m pytest -q -p no:cacheprovider model
 step bench signoff run signoff/sru.toml --only lock,design,bench --out build/signoff/test-bench -j "$jobs"
 step mutants signoff run signoff/sru.toml --only coverage,mutants --out build/signoff/test-mutants -j "$jobs"
+step reset-xcheck make reset-xcheck
 
 echo "== flow: make gds (log in build/test/flow.log)"
 if wait $flow; then
@@ -51,6 +49,9 @@ if wait $flow; then
   step routed make routed-checks THREADS="$threads"
   step early signoff run signoff/sru.toml --early build/sru/final.def --out build/signoff/test-early -j "$jobs"
   step floorplan make checks
+  step slices-final make final-checks
+  step scan-sim make scan-sim
+  step vt-share make vt-share THREADS="$threads"
   step equivalence env EQUIV_BUDGET_S=900 make equivalence THREADS="$jobs"
 else
   failed=$((failed + 1))
