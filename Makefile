@@ -192,13 +192,30 @@ $(PLACED_NETLIST): $(PLACED) flow/write_netlist.tcl
 $(FINAL_NETLIST): $(FINAL) flow/write_netlist.tcl
 	STAGE_INPUT=$(FINAL) NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_final_netlist.log 2>&1 || { tail -n 20 $(BUILD)/write_final_netlist.log; exit 1; }
 
-.PHONY: equivalence routed-checks test scan-sim reset-xcheck
+.PHONY: equivalence routed-checks test scan-sim reset-xcheck signoff
 equivalence: $(FINAL_NETLIST)
 	STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
 
 # Vt mix of the final netlist
 vt-share: $(FINAL_NETLIST)
 	$(PYTHON) scripts/cell_counts.py --lef-dir $(PLATFORM_DIR)/lef --max-slvt 32 $(FINAL_NETLIST)
+
+# supply feed points where the top level's M8 straps cross the block's M7 straps
+.PHONY: sources
+sources: signoff/$(TOP).sources.toml
+signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --output $@
+
+# The whole sign-off: the command on the routed layout, then the project's own checks of what it
+# does not measure. Every part runs, and the target fails if any part failed.
+SIGNOFF_JOBS ?= 6
+signoff: $(GDS) $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) || status=1; \
+	for target in scan-sim reset-xcheck checks final-checks vt-share; do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # CI rules on the routed layout
 routed-checks: $(FINAL)

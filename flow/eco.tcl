@@ -3,7 +3,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Repair only the cells on failing paths, so that every other net keeps its wires, then route the nets
 # that the changes touched.
-set_routing_layers -signal M1-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 remove_fillers
 global_route -start_incremental
 

@@ -1,6 +1,7 @@
-# signals and clock on M1 to M7, M8 and M9 belong to the top-level grid
-set_routing_layers -signal M1-M7 -clock M2-M7
-set_global_routing_layer_adjustment M1-M7 0.25
+# Signals and clock route on M2 to M7, and M8 and M9 belong to the top-level grid. M1 is left to
+# the cells' pins, because a router wire that joins two V1 cuts over a pin breaks the V0 width rule.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $build/congestion.rpt
 

@@ -1,4 +1,4 @@
-set_routing_layers -signal M1-M7
+set_routing_layers -signal M2-M7
 
 # global placement around the fixed slices
 global_placement -timing_driven -density 0.70

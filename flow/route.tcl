@@ -1,4 +1,4 @@
-set_routing_layers -signal M1-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 3600
 

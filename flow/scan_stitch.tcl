@@ -70,9 +70,17 @@ proc sweep {flops ring_width outward} {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
-set scan_enable [$block findNet scan_en]
-set ends {}
 set core_bottom [[$block getCoreArea] yMin]
+
+# the chain-end gates take scan_en through a buffer of their own at the pin
+set enable_term [$block findBTerm scan_en]
+set enable_buffer [odb::dbInst_create $block $buffer_master scan_out_enable_buffer]
+$enable_buffer setLocation [[$enable_term getBBox] xMin] $core_bottom
+$enable_buffer setPlacementStatus PLACED
+[$enable_buffer findITerm A] connect [$enable_term getNet]
+set scan_enable [odb::dbNet_create $block scan_out_enable]
+[$enable_buffer findITerm Y] connect $scan_enable
+set ends {}
 set table [open $build/scan_chains.txt w]
 puts $table "chain position instance inversions"
 set shortest $total

@@ -1,4 +1,4 @@
-include = "signoff/sru.limits.toml"
+include = ["signoff/sru.limits.toml", "signoff/sru.sources.toml"]
 design = "design.json"
 
 [files]
