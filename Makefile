@@ -159,13 +159,20 @@ $(VIEWS)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc flow/write_sdc.tcl
 	CORNERS=ss CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) SDC=constraints/$*.sdc SDC_OUTPUT=$@ \
 	  $(PNR_RUN) flow/write_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -n 20 $(VIEWS)/sdc_$*.log; exit 1; }
 
-# hand-off views: GDS, abstract, Liberty and SPEF by corner, scan netlist and chains, constraints by mode
+# Hand-off views: GDS, abstract, Liberty and SPEF by corner, scan netlist and chains, constraints
+# by mode. The abstract is opened over the monitor's keep-out on M1 to M4, which the top level fills.
+HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_ss.spef $(TOP)_ff.spef \
   $(TOP)_scan.v $(TOP)_scan_chains.txt $(TOP)_func.sdc $(TOP)_shift.sdc
-handoff: $(GDS) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
-	cp $(GDS) $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/scan_chains.txt $(VIEWS)/$(TOP)_scan_chains.txt
-	cd $(VIEWS) && ls -l $(HANDOFF_FILES)
+handoff: $(GDS) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc scripts/lef_keepout.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(GDS) $(HANDOFF)/$(TOP).gds
+	$(PYTHON) scripts/lef_keepout.py --def $(BUILD)/final.def --input $(VIEWS)/$(TOP).lef --output $(HANDOFF)/$(TOP).lef
+	cp $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef $(HANDOFF)/
+	cp $(VIEWS)/$(TOP)_scan.v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(HANDOFF)/
+	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(TOP)_scan_chains.txt
+	cd $(HANDOFF) && ls -l $(HANDOFF_FILES)
 
 # layout picture
 $(BUILD)/place.png: $(PLACED) flow/image.tcl

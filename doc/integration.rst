@@ -52,7 +52,7 @@ Ports                           Edge   Layer  Range along the edge (um)
 Views
 -----
 
-``make handoff`` collects the views below in ``build/sru/views``. They are
+``make handoff`` collects the views below in ``build/sru/handoff``. They are
 made from the final routed database.
 
 ===================================  ==============================================================
@@ -166,9 +166,11 @@ Lower    (205.227, 117.852)
 Upper    (225.227, 137.852)
 =======  ====================================
 
-Note that the abstract view covers the window with obstructions on M1 to M4
-like the rest of the core, so a top-level flow must lift them over the window
-before it places the monitor.
+The layout tool writes the abstract with obstructions on M1 to M4 that run
+across the window. ``scripts/lef_keepout.py`` cuts the window out of them
+for the hand-off copy, so the top level can place the monitor there and
+route to it on M1 to M4. The obstructions on M5 to M7 stay, because the
+block's straps and signals cross the window on those layers.
 
 Power grid
 ----------
