@@ -218,7 +218,7 @@ signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 SIGNOFF_JOBS ?= 6
 signoff: $(GDS) $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -D layout=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) || status=1; \
 	for target in scan-sim reset-xcheck checks final-checks vt-share; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
 	done; \

@@ -8,11 +8,12 @@ remove_fillers
 global_route -start_incremental
 
 # Sign-off asks for a buffer at every switching port. An input whose net meets logic directly
-# (out_ready, which drives only load enables) gets one at its pin.
+# (out_ready, which drives only load enables, or scan_en, which placement repair can leave on
+# clock-gate and chain-end pins) gets one at its pin.
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {
   set net [$term getNet]
-  if {[$term getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$term getName] in {clk scan_en}} continue
+  if {[$term getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$term getName] eq "clk"} continue
   set buffered 1
   foreach load [$net getITerms] {
     if {![regexp {^(BUF|INV)x} [[[$load getInst] getMaster] getName]]} {

@@ -16,15 +16,24 @@ placement-2            2bdcd62  placement  -57.6     -370.8     n/a   0.10      
 placement-3            2bdcd62  placement  -24.9     -388.7     n/a   0.10      n/a    53,220 [1]_
 placement-4            f0d74e1  placement  0.0       0.0        n/a   n/a       n/a    n/a
 routed-1               719a2ac  GDS        +10.8     0.0        +10.1 0 [2]_    0      n/a
+routed-2               4b4adad  GDS        +2.1      0.0        +9.8  0 [3]_    0      15,540
+routed-3               32031d5  GDS        +12.2     0.0        +10.1 0 [4]_    0      15,455
 =====================  =======  =========  ========  =========  ====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
 .. [2] 97 global-route edges over the adjusted capacity, all with free tracks.
+.. [3] 83 global-route edges over the adjusted capacity, all with free tracks.
+.. [4] 219 global-route edges over the adjusted capacity, all with free tracks,
+   with M1 left out of signal routing.
 
-Hold is not judged before the clock tree, and overflow is the global
-placer's final density overflow. The rows of placement-1 to placement-3 were
+Hold is not judged before the clock tree. Overflow is the global placer's
+final density overflow up to placement, and the global router's overflow
+from the routed rows on. The routed rows give the flow's own slacks after
+the ECO stage, with hold at FF, and the area of the final netlist's
+standard cells. The whole sign-off runs on routed-2 and routed-3 are
+recorded in ``signoff.rst``. The rows of placement-1 to placement-3 were
 made with the flow of commit 77b8638 and its working versions.
 
-``final.png`` is the layout picture of routed-1, made by ``flow/image.tcl``
+``final.png`` is the layout picture of routed-3, made by ``flow/image.tcl``
 from the final DEF. ``place.png`` is the layout picture of placement-3, made by ``make image``
 (``flow/image.tcl``) from the placed DEF.

@@ -1,10 +1,14 @@
 include = ["signoff/sru.limits.toml", "signoff/sru.sources.toml"]
 design = "design.json"
 
+# the layout's folder, which make takes from BUILD
+[vars]
+layout = "build/sru"
+
 [files]
-synth = "build/sru/synth/sru.v"
-def = "build/sru/final.def"
-gds = "build/sru/final.gds"
+synth = "$layout/synth/sru.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
