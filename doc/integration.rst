@@ -5,7 +5,7 @@ The SRU is delivered as one flat hard macro in ASAP7. It has one clock,
 one synchronous reset, a 32-bit input link on the west edge, a 48-bit output
 link on the east edge, and 16 scan chains. Its own supply grid ends in
 vertical VDD and VSS straps on M7, which are its supply pins, and the top
-level feeds them from its M8 straps. Signals stay on M1 to M7, and M8 and
+level feeds them from its M8 straps. Signals are routed on M2 to M7, and M8 and
 M9 are left to the top level. The ports and their behaviour are given in
 the interface description, and the design behind them in the
 specification.

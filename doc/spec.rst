@@ -384,7 +384,9 @@ slice and bit order, and fails on any that are out of place.
 
 The supply grid has rails on M1 and M2 and straps on M5, M6 and M7. The M7
 straps are the block's supply pins, and the top-level grid on M8 and M9 feeds
-them where its straps cross. No signal is routed above M7. The drop analysis
+them where its straps cross. Signals and the clock are routed on M2 to M7,
+and M1 is left to the cells' pins, because a router wire on M1 that joins
+two V1 cuts across a pin breaks the V0 width rule. The drop analysis
 feeds the grid at those crossings and must stay within 3% per rail (21 mV at
 the typical 0.70 V), with each SRAM adding 1.5 mW.
 

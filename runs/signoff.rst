@@ -1,0 +1,86 @@
+Whole sign-off runs
+===================
+
+Whole-1 was the first ``signoff run signoff/sru.toml`` on a routed layout
+(commit 719a2ac, built by its CI test). It was stopped by a time-out of the
+session after 52 minutes, so drc, routing, mutants, goals and record did not
+report. Every check that reported passed except these.
+
+.. code-block:: text
+
+   OPEN  structure    fail constant_output: 5 constant outputs not listed under [[allow]]
+                      what = "constant_output": out_data[43], ..., out_data[47]
+   OPEN  electrical   fail port_buffers: 16 ports meet logic with no buffer or pad between:
+                      scan_out[0], scan_out[10], ...
+   OPEN  slack        fail hold/shift/SS: -0.034536 ns (at least 0), scan_in[4] to
+                      gen_layer[1].u_layer.u_pointwise.lane_weight_q[0][3]$_DFF_P_/SI;
+                      16 of 65046 endpoints miss
+
+The other failures were pending rows written before the layout existed,
+which the command asks to remove once nothing fails under them. Bits 47:43
+of ``out_data`` are zero by definition, so they are listed as allowed. The
+scan stitching had put the AND with ``scan_en`` straight onto each
+``scan_out`` pin, and now adds a buffer after it. The 16 hold misses were the
+paths from ``scan_in`` into the first flop of each chain, which the flow
+never timed because functional mode holds ``scan_in`` at 0. The clock-tree
+and ECO stages now repair their hold with that case lifted.
+
+Whole-2 ran on the layout of commit 4b4adad (``make gds`` at four and at
+eight threads gave the same DEF) and took 87 minutes at six jobs. It ended
+``SIGNOFF FAIL`` with 26 checks passed and two failed.
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   FAIL  drc          fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1
+                      along the direction perpendicular to the M1 length' at (183.25, 174.29)
+                      in sru, (297.55, 123.53) in sru; stock blocks have none
+                      note: the deck ran on 177 of the die's 884 windows
+
+=====================  =========================  ==========================
+Figure                 Whole-2                    Limit
+=====================  =========================  ==========================
+Setup slack, SS func   +6.4 ps                    0
+Hold slack, FF func    +8.3 ps                    0
+Hold slack, shift      +8.3 ps (FF)               0
+IR drop VDD / VSS      0.47% / 0.43%              3%
+Power at the workload  57.2 mW                    none
+Wire length            1,033,230 um               none
+=====================  =========================  ==========================
+
+The drop in whole-2 was fed over the block's M7 pins, before the feed points
+at the top level's M8 straps were added.
+
+Both DRC markers lie on a horizontal M1 pin of a cell (an AO22x1 and an
+OR2x2), where the router had joined two V1 cuts 36 nm apart with a short
+vertical M1 wire through the pin, so that the M1 around the pin's V0 became
+a cross. Signal routing used M1 for only 3,640 um of its 1,032,000 um, so
+the router now starts at M2 and leaves M1 to the cells. The deck runs on a
+sample of windows, so the count over the whole die was not known. The
+chain-end AND gates had taken ``scan_en`` straight from its pin, and now
+take it through a buffer of their own.
+
+Whole-3 ran on routed-3 (commit 32031d5), with the drop fed at the top
+level's M8 crossings. It was stopped after 50 minutes, once it had shown
+the one failure below, so that the next layout could take the machine. The
+drc, routing, mutants, goals and record checks had not reported. Every
+other check passed.
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+=====================  =========================  ==========================
+Figure                 Whole-3                    Limit
+=====================  =========================  ==========================
+Setup slack, SS func   +18.0 ps                   0
+Hold slack, FF func    +8.4 ps                    0
+Hold slack, SS shift   +22.1 ps                   0
+IR drop VDD / VSS      0.97% / 0.75%              3%
+=====================  =========================  ==========================
+
+The chain-end AND gates had been given a buffer of their own from
+``scan_en``, but placement repair later moved that buffer's loads, and left
+the gates and one clock gate's SE pin on the pin's net. The ECO stage now
+puts a BUFx4 at the ``scan_en`` pin whenever any of its loads is not a
+buffer, as it does for the other inputs.
