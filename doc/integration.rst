@@ -223,15 +223,17 @@ so the block's share is read from its figure.
 =========  ===========  ==========================================
 Level      Share        Drop at the workload's power
 =========  ===========  ==========================================
-Block      1% (7 mV)    VDD 0.64% (4.45 mV), VSS 0.62% (4.33 mV)
+Block      1% (7 mV)    VDD 0.97% (6.77 mV), VSS 0.75% (5.27 mV)
 Top level  2% (14 mV)   not known to the block
 =========  ===========  ==========================================
 
-The block's figures come from the routed layout of commit 719a2ac and are
-estimates, because the SRAM's power rests on its typical-only model and the
-added 1.5 mW. The worst cells are clock buffers in the band between the SRAM
-rows. Most of the drop lies below M7, because the same layout fed over the
-whole length of its M7 straps reads 0.58% on VDD and 0.51% on VSS.
+The block's figures come from the whole sign-off run whole-4 on the routed
+layout of commit cd9c812, and are estimates, because the SRAM's power rests
+on its typical-only model and the added 1.5 mW. VDD is within its share by
+only 0.2 mV. On the earlier layout of commit 719a2ac the same feed points
+read 0.64% on VDD, against 0.58% when the whole M7 straps were fed, so the
+feed points themselves add little. The rise from 0.64% to 0.97% between the
+two layouts has not been analysed.
 
 ``scripts/power_sources.py`` writes the crossings of a routed DEF into
 ``signoff/sru.sources.toml``, which the sign-off configuration includes. Its

@@ -84,3 +84,48 @@ The chain-end AND gates had been given a buffer of their own from
 the gates and one clock gate's SE pin on the pin's net. The ECO stage now
 puts a BUFx4 at the ``scan_en`` pin whenever any of its loads is not a
 buffer, as it does for the other inputs.
+
+Whole-4 ran on routed-4, the layout of commit cd9c812 (routed-3 with the
+``scan_en`` port buffer from the ECO stage), in 63 minutes at eight jobs,
+and ended in SIGNOFF PASS. It recorded its figures in ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the
+           cells' pins, and no device was extracted
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 177 of the die's 884 windows; --seed draws others
+           note: 111254 markers lie in 11 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS sru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  =========================  ==========================
+Figure                 Whole-4                    Limit
+=====================  =========================  ==========================
+Setup slack, SS func   +18.0 ps                   0
+Hold slack, FF func    +8.4 ps                    0
+Hold slack, SS shift   +22.1 ps                   0
+Port-register skew     13.9 ps                    30 ps
+Clock slew, TT         36.3 ps                    60 ps
+IR drop VDD / VSS      0.97% / 0.75%              3%
+Power at the workload  57.8 mW                    none
+Router markers         0                          0
+Wire length            1,067,786 um (none on M1)  none
+=====================  =========================  ==========================
+
+Not judged by this run: the DRC deck on the 707 windows that it did not
+sample, devices in LVS (the kit has no LVS deck), antenna rules (the kit has
+none), and the SRAMs' own layout, which the kit does not provide. The scan
+shift, four-state reset, floorplan, slice and Vt-share checks are the
+project's own and ran in CI on the same commit.
