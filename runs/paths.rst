@@ -81,8 +81,13 @@ a hold margin of its own at the SRAM pins in the flow's repair, or the
 SRAM clock taken from a leaf nearer the launching registers. The other
 hold paths at FF and all hold paths at SS are scan links, ending at the SI
 pin of the next flop in a chain, which the repair left with 8 to 26 ps. They
-are timed in the functional mode too because the functional constraints
-leave ``scan_en`` free.
+are timed in the functional mode too, although the functional constraints
+hold ``scan_en`` at 0. The library gives the SI pin of each SDFH cell three
+hold checks against CLK. Two carry the conditions ``D * SE`` and
+``!D * SE``, which the constant on ``scan_en`` turns off, and the third has
+no condition, so the timer applies it in every mode. Shift mode times the
+same links with the same slack at FF, so the repair would be needed without
+that check too.
 
 Hold buffers
 ------------
