@@ -7,6 +7,8 @@ SYNTH_RUN      = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL      := laypnr
 PNR_VERSION   := $(shell $(PNR_TOOL) -version 2>/dev/null | head -n 1)
 PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
+PNR_HOOKS     := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # simulation and equivalence
 SIM_TOOL      := poppy
