@@ -51,13 +51,13 @@ define stamp
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
-FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/floorplan.tcl flow/scan.tcl flow/power.tcl
-PLACE_INPUTS     := $(FLOORPLAN) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/slices.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS       := $(PLACED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/clock.tcl flow/report.tcl
-GROUTE_INPUTS    := $(CLOCKED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/global_route.tcl flow/report.tcl
-ROUTE_INPUTS     := $(GROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/route.tcl flow/report.tcl
-ECO_INPUTS       := $(ROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/eco.tcl flow/report.tcl
-FINAL_INPUTS     := $(ECO) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl flow/final.tcl scripts/gds_merge.py
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/floorplan.tcl flow/scan.tcl flow/power.tcl
+PLACE_INPUTS     := $(FLOORPLAN) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/slices.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS       := $(PLACED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/clock.tcl flow/scan_order.tcl flow/report.tcl
+GROUTE_INPUTS    := $(CLOCKED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/global_route.tcl flow/report.tcl
+ROUTE_INPUTS     := $(GROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/route.tcl flow/report.tcl
+ECO_INPUTS       := $(ROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/eco.tcl flow/report.tcl
+FINAL_INPUTS     := $(ECO) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/final.tcl scripts/gds_merge.py
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(TOP) $(SYNTH_UNITS))
@@ -221,7 +221,16 @@ $(BUILD)/place.png: $(PLACED) flow/image.tcl
 
 checks: $(PLACED)
 	$(PYTHON) scripts/check_slices.py --def $(BUILD)/place.def --lef-dir $(PLATFORM_DIR)/lef
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --netlist $(NETLIST) --lef-dir $(PLATFORM_DIR)/lef --flow flow
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --netlist $(NETLIST) --lef-dir $(PLATFORM_DIR)/lef --flow flow \
+	  --chains $(BUILD)/scan_chains_place.txt
+
+# hold buffer chains of the routed layout at FF, on the sign-off command's SPEF
+HOLD_SPEF ?= build/signoff/$(TOP)/parasitics/FF.spef
+.PHONY: hold-chains
+hold-chains: $(FINAL) scripts/hold_chains.tcl
+	CORNERS=ff CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) SPEF=$(HOLD_SPEF) HOLD_CHAINS_OUTPUT=$(BUILD)/hold_chains.txt \
+	  $(PNR_RUN) scripts/hold_chains.tcl > $(BUILD)/hold_chains.log 2>&1 || { tail -n 20 $(BUILD)/hold_chains.log; exit 1; }
+	sed -n '/^hold chains:/,$$p' $(BUILD)/hold_chains.log
 
 # slices again after the last ECO
 final-checks: $(FINAL)
@@ -272,8 +281,8 @@ routed-checks: $(FINAL)
 	  $(PNR_RUN) scripts/check_routed.tcl
 
 # scan shift through every chain of the placed netlist
-scan-sim: $(PLACED_NETLIST)
-	SIM_RUN="$(SIM_RUN)" scripts/scan_shift $(BUILD) $(PLACED_NETLIST)
+scan-sim: $(FINAL_NETLIST)
+	SIM_RUN="$(SIM_RUN)" scripts/scan_shift $(BUILD) $(FINAL_NETLIST)
 
 # four-state simulation: no unknown control output after reset
 reset-xcheck:

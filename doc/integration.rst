@@ -95,6 +95,13 @@ model. Setup and hold inside the block, which the timing models do not
 carry, rest on the SRAM's typical-only model and are estimates, as the
 specification says (Clocks and modes).
 
+Hold inside the block is repaired to 10 ps beyond the 8 ps hold
+uncertainty. Flat timing at the top level can read hold inside a block 4 to
+6 ps worse than the block alone, and the flow's extraction differed from the
+sign-off extraction by up to 4.4 ps on release 1.0, so the block keeps that
+margin for the top level. A top level that times the block flat should
+expect its hold slack inside the block to be at least 0 ps, not 10 ps.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -233,10 +240,12 @@ and the output layer have clock gates for stalls and blanking, as do the
 configuration registers of each stage and the packing registers of each
 feature store. Each SRAM has a gate of its own (ICGx4), which
 the flow places beside the SRAM's clock pin. The SRAM gates are taken off
-the tree while it is built, and then hung on the register tree with one to
-sixteen buffers, so that each SRAM is clocked at the time that its setup and
-read-hold paths need rather than with the other macros. Every gate's test
-enable is ``scan_en``.
+the tree while it is built, and then fed from the register tree through a
+buffer placed away from the tree's own buffers and up to sixteen delay cells,
+so that each SRAM is clocked early enough for the hold of its write inputs
+while its setup and read-hold paths keep their margin. The configuration
+gates take their clock one buffer later than the other gates of their
+stage. Every gate's test enable is ``scan_en``.
 
 In shift mode the link ports keep their functional budgets, so that slow
 capture is timed as in functional mode. In functional mode ``scan_en`` must
@@ -255,8 +264,13 @@ ports do during and after reset.
 Scan
 ----
 
-The block has 16 scan chains of 1,276 or 1,277 flops, stitched by placement.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
+The block has 16 scan chains of 1,276 or 1,277 flops. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. Each chain holds the flops of one sector
+of the die around the scan pins, and its order follows the clock tree: clock
+gate by clock gate from the latest arrival to the earliest, and leaf by leaf
+within a gate. The order therefore differs from that of release 1.0, which
+followed placement alone, and a test program must take the chain table of
+the release that it tests. ``scan_en`` selects
 shift and is also the test enable of every clock gate, so shift reaches every
 register. ``scan_out`` is gated by ``scan_en`` and is low in functional mode.
 

@@ -258,13 +258,23 @@ derates and extracted parasitics. The fakeram7_256x256 view is typical-only
 a 10% derate, and every figure that rests on it is an estimate.
 
 Hold is repaired to a margin of 10 ps above the 8 ps uncertainty, at SS and
-FF, from the clock tree on. The margin covers the early wire delay that
-changes between the global-route estimate and extraction after detailed
-routing, and the 4 to 6 ps by which flat timing at the top level reads hold
-inside a block worse than the block alone. Each SRAM's clock gate is fed from
-the ungated tree through a buffer at the feeding net's driver, with delay
-buffers beside the gate, so each SRAM clock arrives early by the hold its
-inputs lack plus 15 ps.
+FF, from the clock tree on. On release 1.0, detailed routing moved the hold
+slack of endpoints near the margin by up to 8 ps at FF (0.1 percentile), and
+the ECO stage repairs those on extracted wires. There the margin covers the
+difference of up to 4.4 ps between the flow's extraction and the sign-off
+extraction, and the 4 to 6 ps by which flat timing at the top level reads
+hold inside a block worse than the block alone. The run record of the hold
+margin gives the measurement.
+
+Each SRAM's clock gate is fed from the ungated tree through a buffer placed
+8 um from the feeding net's driver, away from the tree's own buffers, with
+delay cells beside the gate. Each SRAM clock so arrives early by the hold
+that its write inputs lack plus 30 ps, which covers the routing shift of up
+to 21 ps seen at SRAM inputs. After global routing, delay cells are taken out
+again where the write inputs have less than 30 ps. The configuration
+registers of each stage take their clock one buffer later than the stage's
+other registers, which they feed through short paths and which the tree
+clocks 5 to 7 ps later at FF.
 
 Reset
 -----
@@ -282,8 +292,13 @@ every register, with margin.
 Test
 ----
 
-Full scan uses 16 chains of balanced length, stitched by placement, and every
-register is on a chain. ASAP7's scan flop (SDFH) has only QN and no reset pin,
+Full scan uses 16 chains of balanced length, and every register is on a
+chain. The chains are stitched by placement and ordered again once the clock
+tree is built. Each chain keeps its flops and visits them clock gate by clock
+gate, from the latest mean arrival to the earliest, and leaf by leaf within a
+gate, from the earliest flop of a leaf to its latest. A link between leaves
+then runs from a later clock to an earlier one wherever the leaves' arrivals
+allow it. ASAP7's scan flop (SDFH) has only QN and no reset pin,
 so every register takes the synchronous reset through its data path and the
 chains invert. Every clock gate's test enable is ``scan_en``, so shift reaches
 every register. The scan ports are declared in the RTL with ``scan_out``

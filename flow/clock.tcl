@@ -105,7 +105,7 @@ foreach {net driver kind} $tree {
     lappend trunk [$net getName]
   }
 }
-set_net_routing -layers M5-M6 [get_nets $trunk]
+route_nets_on M5-M6 [get_nets $trunk]
 
 # SRAM gates on the ungated register tree, at first on the nearest leaf
 foreach {sram gate} $srams {
@@ -126,23 +126,39 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# Every SRAM clock arrives early by what its inputs lack for hold, plus a margin, as long as its input
-# setup and the hold of its read data keep that margin too. The gate then takes its clock from the latest
-# tree net that still makes the target over its wire, behind a buffer at that net's driver, so that the
-# tree does not see the long wire, and at least one buffer beside the gate, which restores the slew and
-# takes up the rest of the delay.
-set sram_margin 15
+# Every SRAM clock arrives early by what its write inputs lack for hold, plus a margin for the shift of
+# the routed tree, as long as its input setup and the hold of its read data keep that margin too. The
+# gate takes its clock from the latest tree net that still makes the target through a buffer placed a
+# few microns from that net's driver towards the gate, clear of the tree's own buffers, which draw their
+# current in the same instant. A net further away than 160 um is reached through three relay buffers.
+# The long wires of these feeds are routed on M5 and M6, as the trunk is.
+# Delay cells beside the gate take up the rest.
+set feed_cell BUFx4_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_L
-proc worst_slack {sram direction property} {
-  set slacks {}
-  foreach term [$sram getITerms] {
-    if {[$term getNet] eq "NULL" || [[$term getMTerm] getName] eq "clk" || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
-    if {[$term isInputSignal] != ($direction eq "input")} continue
-    lappend slacks [get_property [get_pins [$sram getName]/[[$term getMTerm] getName]] $property]
+set feed_offset [ord::microns_to_dbu 8.0]
+
+# a point on the way from one cell to another, so far from the first
+proc towards {from to offset} {
+  lassign [$from getLocation] x1 y1
+  lassign [$to getLocation] x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  if {$length <= $offset} {
+    return [list $x2 $y2]
   }
-  tcl::mathfunc::min {*}$slacks
+  list [expr {$x1 + ($x2 - $x1) * $offset / $length}] [expr {$y1 + ($y2 - $y1) * $offset / $length}]
 }
 
+# relays evenly on the way from the feed buffer to the gate
+proc place_relays {feed gate relays} {
+  set step [expr {[distance $feed $gate] / ([llength $relays] + 1)}]
+  set index 1
+  foreach relay $relays {
+    $relay setLocation {*}[towards $feed $gate [expr {$index * $step}]]
+    incr index
+  }
+}
+
+set feed_buffers {}
 foreach {sram gate} $srams {
   set hold [worst_slack $sram input slack_min]
   set setup [worst_slack $sram input slack_max]
@@ -150,45 +166,106 @@ foreach {sram gate} $srams {
   set early [expr {min(max($sram_margin - $hold, 0), min($setup, $read_hold) - $sram_margin)}]
   set clock_pin [get_pins [$gate getName]/CLK]
   set target [expr {[clock_arrival $clock_pin] - $early}]
-  set count 0
+
+  # feed buffer and one delay cell, then the feed tried from the latest tree net on
+  set location [lmap value [$gate getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell $feed_cell -load_pins [list $clock_pin] -location $location -buffer_name sram_clock -net_name sram_clock
+  set feed_input [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $clock_pin] -location $location -buffer_name sram_clock -net_name sram_clock
+  set count 2
+  route_nets_on M5-M6 [get_nets [[[$feed_input findITerm Y] getNet] getName]]
+
+  # candidates by a first guess of their reach, two buffers and the wire
   set feeds {}
   foreach {net driver kind} $tree {
     set length [ord::dbu_to_microns [distance $gate $driver]]
-    set reach [expr {[clock_arrival [get_pins [$driver getName]/Y]] + 0.25 * $length}]
-    if {$reach <= $target && $length < 160} {
-      lappend feeds [list $reach $net]
+    set reach [expr {[clock_arrival [get_pins [$driver getName]/Y]] + 20 + 0.25 * $length}]
+    lappend feeds [list $reach $net $driver $length]
+  }
+  set feeds [lsort -real -decreasing -index 0 $feeds]
+
+  # nets within 160 um tried from the latest guess that may still make the target, then further
+  # nets through a relay if none did
+  set best ""
+  set relays {}
+  foreach pass {near far} {
+    set tries 0
+    set candidates {}
+    foreach feed $feeds {
+      lassign $feed reach net driver length
+      if {($pass eq "near") == ($length < 160) && $length <= 400} {
+        lappend candidates $feed
+      }
+    }
+    foreach feed $candidates {
+      lassign $feed reach net driver length
+      if {$reach > $target + 15 && $tries == 0 && $feed ne [lindex $candidates end]} continue
+      [$feed_input findITerm A] disconnect
+      [$feed_input findITerm A] connect $net
+      $feed_input setLocation {*}[towards $driver $gate $feed_offset]
+      place_relays $feed_input $gate $relays
+      estimate_parasitics -placement
+      set arrival [clock_arrival $clock_pin]
+      if {$best eq "" || $arrival < [lindex $best 0]} {
+        set best [list $arrival $net $driver $pass]
+      }
+      if {$arrival <= $target || [incr tries] >= 40} break
+    }
+    if {($best ne "" && [lindex $best 0] <= $target + 6) || $pass eq "far"} break
+    foreach index {1 2 3} {
+      set delay_input [get_pins [[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] getName]/A]
+      insert_buffer -buffer_cell $feed_cell -load_pins [list $delay_input] -location $location -buffer_name sram_clock -net_name sram_clock
+      set relay [[[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] findITerm A] getNet]
+      set relay [[$relay getFirstOutput] getInst]
+      route_nets_on M5-M6 [get_nets [[[$relay findITerm Y] getNet] getName]]
+      lappend relays $relay
+      incr count
     }
   }
-  set feed $leaf_net($gate)
-  set feed_arrival [clock_arrival $clock_pin]
-  foreach pair [lsort -real -decreasing -index 0 $feeds] {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect [lindex $pair 1]
-    estimate_parasitics -placement
-    set arrival [clock_arrival $clock_pin]
-    if {$arrival < $feed_arrival} {
-      set feed [lindex $pair 1]
-      set feed_arrival $arrival
-    }
-    if {$arrival <= $target - 12} break
+  lassign $best arrival net driver pass
+  if {[llength $relays] && $pass eq "near"} {
+    remove_buffers [get_cells [lmap relay $relays {$relay getName}]]
+    incr count -[llength $relays]
+    set relays {}
   }
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $feed
-  set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
-  set location [lmap value [$driver getLocation] { ord::dbu_to_microns $value }]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list $clock_pin] -location $location -buffer_name sram_clock -net_name sram_clock
-  incr count
+  [$feed_input findITerm A] disconnect
+  [$feed_input findITerm A] connect $net
+  $feed_input setLocation {*}[towards $driver $gate $feed_offset]
+  place_relays $feed_input $gate $relays
+  lappend feed_buffers $feed_input
   estimate_parasitics -placement
-  set location [lmap value [$gate getLocation] { ord::dbu_to_microns $value }]
-  while {$count < 16 && ($count < 2 || $target - [clock_arrival $clock_pin] >= 8)} {
+  while {$count < 16 && $target - [clock_arrival $clock_pin] >= 6} {
     insert_buffer -buffer_cell $delay_cell -load_pins [list $clock_pin] -location $location -buffer_name sram_clock -net_name sram_clock
     incr count
     estimate_parasitics -placement
   }
-  puts [format "clock: %s hold %.1f setup %.1f read hold %.1f early %.1f arrival %.1f target %.1f buffers %d" \
-    [$sram getName] $hold $setup $read_hold $early [clock_arrival $clock_pin] $target $count]
+  puts [format "clock: %s hold %.1f setup %.1f read hold %.1f early %.1f arrival %.1f target %.1f buffers %d feed %s" \
+    [$sram getName] $hold $setup $read_hold $early [clock_arrival $clock_pin] $target $count [$driver getName]]
 }
 detailed_placement
+
+# feed buffers beside tree buffers, for the log
+foreach feed_input $feed_buffers {
+  set nearest ""
+  foreach {net driver kind} $tree {
+    set length [ord::dbu_to_microns [distance $feed_input $driver]]
+    if {$nearest eq "" || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  puts [format "clock: %s %.1f um from the nearest tree buffer" [$feed_input getName] $nearest]
+}
+
+# The configuration registers of each stage arrive 5 to 7 ps before the stage's own registers at FF,
+# which they feed through short paths. Their gates take the clock one buffer later.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *_config.u_gate.u_icg [$inst getName]]} continue
+  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/CLK]] -location $location -buffer_name config_clock -net_name config_clock
+}
+detailed_placement
+
+source flow/scan_order.tcl
 
 # The reset runs from the middle of the south edge to in_ready on the west edge and out_valid on the
 # east edge, so its net and repeaters keep to the upper layers.
@@ -207,13 +284,13 @@ while {[llength $queue]} {
     }
   }
 }
-set_net_routing -layers M5-M7 [get_nets $reset_nets]
+route_nets_on M5-M7 [get_nets $reset_nets]
 
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-repair_scan_input_hold -hold_margin $hold_margin
+repair_scan_input_hold repair_timing -hold -hold_margin $hold_margin
 
 # legal placement
 detailed_placement

@@ -27,9 +27,9 @@ foreach term [$block getBTerms] {
 
 # slew limits of the slow corner, which two hold buffers break after routing
 repair_design
-repair_timing -setup -skip_pin_swap -few_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-repair_scan_input_hold -hold_margin $hold_margin -hold_missed_only
+repair_routed_setup
+repair_routed_hold $hold_margin
+repair_scan_input_hold repair_routed_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 1800

@@ -8,6 +8,26 @@ global_route -congestion_report_file $build/congestion.rpt
 # repair on global-route parasitics, routes updated where cells changed
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The SRAM feeds were chosen on placement estimates. A delay cell beside an SRAM's clock gate comes
+# out while the SRAM's write inputs have less hold than the SRAM margin on global-route wires. The last
+# one stays, because it restores the slew after the feed's long wire.
+set block [ord::get_db_block]
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach sram $srams {
+  set gate [$block findInst [string map {.u_ram .u_gate.u_icg} [$sram getName]]]
+  set hold [worst_slack $sram input slack_min]
+  set removed 0
+  while {[worst_slack $sram input slack_min] < $sram_margin} {
+    set delay [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set before [[[[$delay findITerm A] getNet] getFirstOutput] getInst]
+    if {[[$delay getMaster] getName] ne "BUFx2_ASAP7_75t_L" || [[$before getMaster] getName] ne "BUFx2_ASAP7_75t_L"} break
+    remove_buffers [get_cells [$delay getName]]
+    estimate_parasitics -global_routing
+    incr removed
+  }
+  puts [format "clock: %s hold %.1f, %d delay cells removed, hold %.1f" [$sram getName] $hold $removed [worst_slack $sram input slack_min]]
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -81,7 +81,7 @@ $enable_buffer setPlacementStatus PLACED
 set scan_enable [odb::dbNet_create $block scan_out_enable]
 [$enable_buffer findITerm Y] connect $scan_enable
 set ends {}
-set table [open $build/scan_chains.txt w]
+set table [open $build/scan_chains_place.txt w]
 puts $table "chain position instance inversions"
 set shortest $total
 set longest 0

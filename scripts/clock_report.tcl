@@ -114,7 +114,7 @@ if {$corners eq "tt" && $slew_worst(sink) > $slew_limit} {
 set buffers 0
 set hold_cells 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] || [string match sram_clock* [$inst getName]]} {
+  if {[regexp {^(clkbuf_|sram_clock|config_clock)} [$inst getName]]} {
     incr buffers
   } elseif {[string match hold* [$inst getName]]} {
     incr hold_cells

@@ -1,0 +1,126 @@
+Hold-buffer recovery
+====================
+
+Release 1.0 (commit e8d1879) carries 7,270 hold buffers. The record of its
+hold buffers (``hold-buffers.rst``) traces 2,832 of its 3,220 chains at scan
+inputs to links between flops under different clock gates, and about 950
+chains to the 50 ps hold of the SRAMs' write inputs. The runs below change
+the clock stage at those causes, on the same synthesized netlist and
+placement, and are judged after the clock stage and after global routing
+before any of them was routed. All use eight threads and the flow's own
+reports. Counts come from the stage's DEF, by the pin that each hold buffer
+drives.
+
+Runs
+----
+
+=========  ====================================================  ======  =======  =========  ========
+Run        Change                                                After   After    SS setup   Overflow
+                                                                 clock   global   at global  edges
+                                                                 stage   route    route (ps)
+=========  ====================================================  ======  =======  =========  ========
+1.0        release 1.0                                           4,455   7,246    +15.7      219
+clock-1    chains ordered by the clock tree                      1,245   2,638    +30.5      257
+clock-2    and SRAM feeds for 30 ps of write hold, the feed      732     1,230    +8.9       228
+           buffer 8 um from the tree's buffers
+clock-3    and the SRAM feed search over all tree nets, with     836     1,335    +13.4      276
+           relays for nets over 160 um away
+clock-4    and the configuration gates one buffer later          854     1,165    +12.3      292
+=========  ====================================================  ======  =======  =========  ========
+
+Ends of the hold-buffer chains after global routing:
+
+=========  =====  =====  =====  ===========  ==================
+Run        SI     D      SRAM   Other gate   Another hold buffer
+=========  =====  =====  =====  ===========  ==================
+1.0        3,210  325    320    663          2,786
+clock-1    128    344    288    551          1,340
+clock-2    109    358    144    148          491
+clock-3    113    376    147    175          557
+clock-4    95     149    155    182          608
+=========  =====  =====  =====  ===========  ==================
+
+Scan links
+----------
+
+Each chain keeps the flops of its sector, and after the tree is built
+``flow/scan_order.tcl`` visits them clock gate by clock gate, from the latest
+mean arrival at FF to the earliest, and leaf by leaf within a gate, from the
+earliest flop of a leaf to its latest. The next leaf is the nearest whose
+earliest flop is clocked no later than the flop that the chain leaves. In
+routed-7, 1,476 of the 20,404 links between flops cross leaves, and 281 of
+them run to a later clock because no such leaf was left, by at most 3.8 ps.
+Seven buffers that placement repair had put on links of the old order drove
+nothing afterwards and were removed. Links across
+clock gates fell from 3,204 to 181. The chain order costs wire: a model of
+the same ordering on release 1.0's placement gives 75.8 mm of link wire
+against 34.7 mm, with 177 links over 50 um. Hold buffers at SI pins fell
+from 3,210 to 128.
+
+SRAM clocks
+-----------
+
+In release 1.0, seven of the fourteen SRAM clocks missed their early target
+by 12 to 37 ps, because each candidate feed was judged without the buffers
+that were then added. Clock-2 judges each feed with its feed buffer and a
+delay cell in place, aims at 30 ps of write hold, which covers the 21 ps of
+routing shift seen at SRAM inputs (``hold-margin.rst``), and puts the feed
+buffer 8 um from the feeding net's driver towards the gate. Clock-3 also
+tries nets further than 160 um away through three relays, which did not
+help: from the root the north-west SRAM's clock arrived at 209 ps against a
+target of 151 ps. The SRAMs in the north row at the west end have their
+clock pins about 390 um of wire from the root, and the tree itself reaches
+that corner late, so ``u_luma_store.u_sram_0`` and
+``gen_layer[1]...u_sram_a0`` keep most of the remaining SRAM hold buffers.
+
+Between the clock stage and global routing, the three SRAMs fed from the
+middle of the tree lost up to 40 ps of write hold, because their long feed
+wires are slower on global-route parasitics than on the placement
+estimate. The global-route stage now takes delay cells out again, one at a
+time, while an SRAM's write inputs have less than 30 ps of hold (routed-7
+below). The last delay cell beside each gate stays: in routed-6, where it
+could go too, the clock slew at the SRAM gate's input reached 96 ps at TT.
+
+Configuration gates
+-------------------
+
+D-pin chains grew from 65 after the clock stage to 344 after global routing
+in clock-1. Their launching flops are mostly configuration registers
+(``u_dw_config``, ``u_pw_config``), whose gates the tree clocks 5 to 7 ps
+before the gate of their stage's registers at FF (mean arrivals on
+global-route parasitics: 202.7 against 209.4 ps in layer 1). Clock-4 gives
+every configuration gate one BUFx2 at its clock input, and the D-pin chains
+after global routing fell from 376 to 149. The weight and bias registers
+then launch later into the lanes. SS setup at global routing went from
++13.4 to +12.3 ps, and the worst path was then a bias register into a
+pointwise product. The word gate of each feature store launches into its
+column gate in the same way (74 chains in release 1.0), and was left as it
+is.
+
+Routed runs
+-----------
+
+==========  ===============================================  ========  =====  =====  ======  ===
+Run         Flow                                             Hold      SS     FF     Over-   DRC
+                                                             buffers   setup  hold   flow
+==========  ===============================================  ========  =====  =====  ======  ===
+routed-4    release 1.0                                      7,270     +12.2  +10.1  219     0
+routed-5    clock-4                                          1,868     +16.7  +10.2  242     0
+routed-6    and delay cells taken out after global routing   1,067     +16.7  +10.0  226     0
+routed-7    as routed-6, the last delay cell kept            1,257     +16.8  +10.0  226     0
+==========  ===============================================  ========  =====  =====  ======  ===
+
+The slacks are the flow's own after the ECO stage. Routed-6 was dropped for
+its clock slew. In routed-7 the hold buffers end at 96 SI pins, 115 D pins,
+175 SRAM inputs, 206 other gate inputs and 667 other hold buffers. The
+SRAM inputs are those of ``u_luma_store.u_sram_0`` (91),
+``gen_layer[1]...u_sram_a0`` (34), ``gen_layer[3]...u_sram_b0`` (17) and
+five others with 14 or fewer.
+
+Not checked
+-----------
+
+The clock-stage runs were not routed, so their global-route figures are
+estimates. The runs used the SRAM's typical-only timing view, so every
+figure at SRAM pins is an estimate. Shift mode was not run in the flow,
+which repairs functional mode only.
