@@ -265,10 +265,10 @@ Scan
 ----
 
 The block has 16 scan chains of 1,276 or 1,277 flops. Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``. Each chain holds the flops of one sector
-of the die around the scan pins, and its order follows the clock tree: clock
+``scan_in[i]`` to ``scan_out[i]``. The order follows the clock tree: clock
 gate by clock gate from the latest arrival to the earliest, and leaf by leaf
-within a gate. The order therefore differs from that of release 1.0, which
+within a gate, and each chain takes the next 1,276 or 1,277 flops of that
+order. The chains therefore differ from those of release 1.0, which
 followed placement alone, and a test program must take the chain table of
 the release that it tests. ``scan_en`` selects
 shift and is also the test enable of every clock gate, so shift reaches every

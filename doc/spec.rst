@@ -294,11 +294,11 @@ Test
 
 Full scan uses 16 chains of balanced length, and every register is on a
 chain. The chains are stitched by placement and ordered again once the clock
-tree is built. Each chain keeps its flops and visits them clock gate by clock
-gate, from the latest mean arrival to the earliest, and leaf by leaf within a
-gate, from the earliest flop of a leaf to its latest. A link between leaves
-then runs from a later clock to an earlier one wherever the leaves' arrivals
-allow it. ASAP7's scan flop (SDFH) has only QN and no reset pin,
+tree is built. All flops are put in one order, clock gate by clock gate from
+the latest mean arrival to the earliest, and leaf by leaf within a gate, from
+the earliest flop of a leaf to its latest, and the chains take that order in
+turn. A link between leaves then runs from a later clock to an earlier one
+wherever the leaves' arrivals allow it. ASAP7's scan flop (SDFH) has only QN and no reset pin,
 so every register takes the synchronous reset through its data path and the
 chains invert. Every clock gate's test enable is ``scan_en``, so shift reaches
 every register. The scan ports are declared in the RTL with ``scan_out``

@@ -31,6 +31,27 @@ foreach sram $srams {
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# Flops that the repairs on placement estimates sized up go back to x1 where their output still keeps
+# 40 ps of setup on global-route wires, because a larger flop draws more clock power in every cycle.
+set db [ord::get_db]
+set resized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^SDFHx[234]_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} continue
+  set name [$inst getName]
+  if {[get_property [get_pins $name/QN] slack_max] < 40} continue
+  $inst swapMaster [$db findMaster SDFHx1_ASAP7_75t_$flavour]
+  if {[get_property [get_pins $name/QN] slack_max] < 40} {
+    $inst swapMaster $master
+  } else {
+    incr resized
+  }
+}
+puts "flops: $resized sized back to x1"
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -19,6 +19,19 @@ routed-1               719a2ac  GDS        +10.8     0.0        +10.1 0 [2]_    
 routed-2               4b4adad  GDS        +2.1      0.0        +9.8  0 [3]_    0      15,540
 routed-3               32031d5  GDS        +12.2     0.0        +10.1 0 [4]_    0      15,455
 routed-4               cd9c812  GDS        +12.2     0.0        +10.1 0 [4]_    0      15,455
+clock-1                a13eadc  global     +30.5     n/a        +10.1 0 [5]_    n/a    n/a
+                       [6]_     route
+clock-2                a13eadc  global     +8.9      n/a        +10.0 0 [5]_    n/a    n/a
+                       [6]_     route
+clock-3                a13eadc  global     +13.4     n/a        +10.1 0 [5]_    n/a    n/a
+                       [6]_     route
+clock-4                a13eadc  global     +12.3     n/a        +10.1 0 [5]_    n/a    n/a
+                       [6]_     route
+routed-5               a13eadc  GDS        +16.7     0.0        +10.2 0 [5]_    0      n/a
+                       [6]_
+routed-6               a13eadc  GDS        +16.7     0.0        +10.0 0 [5]_    0      n/a
+                       [6]_
+routed-7               a13eadc  GDS        +16.8     0.0        +10.0 0 [5]_    0      n/a
 =====================  =======  =========  ========  =========  ====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
@@ -26,6 +39,10 @@ routed-4               cd9c812  GDS        +12.2     0.0        +10.1 0 [4]_    
 .. [3] 83 global-route edges over the adjusted capacity, all with free tracks.
 .. [4] 219 global-route edges over the adjusted capacity, all with free tracks,
    with M1 left out of signal routing.
+.. [5] 226 to 292 global-route edges over the adjusted capacity, all with free
+   tracks.
+.. [6] Working versions of the clock stage that led to this commit; the
+   record of the hold-buffer recovery gives what each changed.
 
 Hold is not judged before the clock tree. Overflow is the global placer's
 final density overflow up to placement, and the global router's overflow
@@ -39,6 +56,10 @@ synthesized netlist is the same, rebuilt it with the same figures. Its
 worst paths are in ``paths.rst``, its IR drop in ``ir.rst`` and its slice
 report in ``slices.rst``. The rows of placement-1 to placement-3 were
 made with the flow of commit 77b8638 and its working versions.
+
+The clock and routed-5 to routed-7 rows come from the hold-buffer recovery
+(``hold-recovery.rst``), which also counts their hold buffers: 7,270 in
+routed-4 and 1,257 in routed-7. Routed-7 is the layout of release 1.1.
 
 ``final.png`` is the layout picture of routed-4, made by ``flow/image.tcl``
 from the final DEF. ``place.png`` is the layout picture of placement-3, made by ``make image``

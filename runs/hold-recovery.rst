@@ -43,13 +43,18 @@ clock-4    95     149    155    182          608
 Scan links
 ----------
 
-Each chain keeps the flops of its sector, and after the tree is built
-``flow/scan_order.tcl`` visits them clock gate by clock gate, from the latest
-mean arrival at FF to the earliest, and leaf by leaf within a gate, from the
-earliest flop of a leaf to its latest. The next leaf is the nearest whose
+After the tree is built ``flow/scan_order.tcl`` visits the flops clock gate
+by clock gate, from the latest mean arrival at FF to the earliest, and leaf
+by leaf within a gate, from the earliest flop of a leaf to its latest. Up to
+routed-7 each chain kept the flops of its sector and was ordered alone. From
+routed-8 on all flops are put in one order, which the chains take in turn,
+each as many flops as before. The next leaf is the nearest whose
 earliest flop is clocked no later than the flop that the chain leaves. In
 routed-7, 1,476 of the 20,404 links between flops cross leaves, and 281 of
 them run to a later clock because no such leaf was left, by at most 3.8 ps.
+With one order (routed-8), 818 links cross leaves and 32 of them run to a
+later clock, by at most 1.8 ps, and the link wire between flop centres is
+46.5 mm against 60.3 mm in routed-7 and 34.7 mm in release 1.0.
 Seven buffers that placement repair had put on links of the old order drove
 nothing afterwards and were removed. Links across
 clock gates fell from 3,204 to 181. The chain order costs wire: a model of
@@ -108,6 +113,13 @@ routed-4    release 1.0                                      7,270     +12.2  +1
 routed-5    clock-4                                          1,868     +16.7  +10.2  242     0
 routed-6    and delay cells taken out after global routing   1,067     +16.7  +10.0  226     0
 routed-7    as routed-6, the last delay cell kept            1,257     +16.8  +10.0  226     0
+routed-8    and one order for all chains, cut in turn        1,184     +18.2  +10.4  n/a     0
+routed-9    and a buffer at the start of links over 8 um     1,369     +16.7  +10.2  n/a     0
+routed-10   and power recovery after global routing          1,386     +15.8  +10.1  n/a     0
+routed-11   routed-9 without the configuration gate buffer   n/a       +9.5   +10.4  n/a     0
+routed-12   routed-9 and flops back to x1 at 60 ps           1,390     +1.3   +10.2  n/a     0
+routed-13   routed-9 and flops back to x1 where they keep    1,393     +19.0  +10.1  n/a     0
+            40 ps after the swap
 ==========  ===============================================  ========  =====  =====  ======  ===
 
 The slacks are the flow's own after the ECO stage. Routed-6 was dropped for
@@ -116,6 +128,40 @@ its clock slew. In routed-7 the hold buffers end at 96 SI pins, 115 D pins,
 SRAM inputs are those of ``u_luma_store.u_sram_0`` (91),
 ``gen_layer[1]...u_sram_a0`` (34), ``gen_layer[3]...u_sram_b0`` (17) and
 five others with 14 or fewer.
+
+Power
+-----
+
+The sign-off power check (TT, the sustained workload) gave these figures.
+The per-instance report of the check was summed by kind of cell to find
+where the power went.
+
+==========  ==========  ===========================================================
+Run         Power (mW)  Difference to release 1.0, by kind of cell
+==========  ==========  ===========================================================
+routed-4    57.82       release 1.0
+routed-5    58.13
+routed-7    58.10       hold buffers -0.27, flops +0.31, logic +0.12, setup repair
+                        buffers +0.10
+routed-8    58.10       flops +0.34, of which +0.31 from 1,155 flops that repair
+                        sized up or moved to SLVT; flops of unchanged size +0.03
+routed-9    58.07
+routed-10   58.07       power recovery changed almost no cell
+routed-11   57.90       setup +9.5 ps at SS
+routed-12   57.81       setup +1.3 ps at SS
+routed-13   57.85       flops -0.02, link buffers +0.09, other logic +0.16
+==========  ==========  ===========================================================
+
+Removing 6,000 hold buffers saved 0.27 mW, but the chain order first cost
+more than that. The new links load the flops' outputs, and the setup repair
+of the clock stage, which found 349 failing ends against 14 in release 1.0,
+sized up flops and added buffers. 958 flops stood at x2 to x4 after global
+routing in routed-9, and 900 of them had more than 60 ps of setup slack
+at their outputs by then. The global-route stage now puts such flops back to
+x1 one at a time, and keeps the smaller flop only where its output still has
+40 ps (routed-13). Swapping at 60 ps without that check (routed-12) took the
+setup slack down to +1.3 ps. The link buffers of routed-9 cost 0.09 mW and
+were taken out again.
 
 Not checked
 -----------
