@@ -265,6 +265,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 detailed_placement
 
+# The output link's FIFO count takes out_ready, whose budget leaves little of the cycle, and the tree
+# clocks its flops 50 to 60 ps before the port registers' mean at SS. They take the clock one buffer
+# later, on each leaf net that they share.
+set count_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_output_link\.u_blk_fifo\.count\\?\[} [$inst getName]]} continue
+  set net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend count_pins $net [get_pins [$inst getName]/CLK]
+  set count_place($net) [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+}
+dict for {net pins} $count_pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location $count_place($net) -buffer_name count_clock -net_name count_clock
+}
+puts "clock: [dict size $count_pins] count clock buffers"
+detailed_placement
+
 source flow/scan_order.tcl
 
 # The reset runs from the middle of the south edge to in_ready on the west edge and out_valid on the

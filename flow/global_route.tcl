@@ -32,17 +32,18 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
-# Flops that the repairs on placement estimates sized up go back to x1 where their output still keeps
-# 40 ps of setup on global-route wires, because a larger flop draws more clock power in every cycle.
+# Flops that the repairs on placement estimates sized up go back to x1 where their input and output
+# still keep 40 ps of setup on global-route wires, because a larger flop draws more clock power in every
+# cycle.
 set db [ord::get_db]
 set resized 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^SDFHx[234]_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} continue
   set name [$inst getName]
-  if {[get_property [get_pins $name/QN] slack_max] < 40} continue
+  if {[get_property [get_pins $name/QN] slack_max] < 40 || [get_property [get_pins $name/D] slack_max] < 40} continue
   $inst swapMaster [$db findMaster SDFHx1_ASAP7_75t_$flavour]
-  if {[get_property [get_pins $name/QN] slack_max] < 40} {
+  if {[get_property [get_pins $name/QN] slack_max] < 40 || [get_property [get_pins $name/D] slack_max] < 40} {
     $inst swapMaster $master
   } else {
     incr resized
