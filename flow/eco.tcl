@@ -25,8 +25,9 @@ foreach term [$block getBTerms] {
   }
 }
 
-# slew limits of the slow corner, which two hold buffers break after routing
-repair_design
+# Slew limits of the slow corner are kept with 10% in hand, because the sign-off extraction read two
+# nets of one layout 1% over the limit where the flow's own read them under it.
+repair_design -slew_margin 10
 repair_routed_setup
 repair_routed_hold $hold_margin
 repair_scan_input_hold repair_routed_hold $hold_margin
