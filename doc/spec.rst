@@ -274,7 +274,9 @@ to 21 ps seen at SRAM inputs. After global routing, delay cells are taken out
 again where the write inputs have less than 30 ps. The configuration
 registers of each stage take their clock one buffer later than the stage's
 other registers, which they feed through short paths and which the tree
-clocks 5 to 7 ps later at FF.
+clocks 5 to 7 ps later at FF. The occupancy count of the output link's block
+FIFO, which ``out_ready`` reaches late in the cycle, also takes its clock one
+buffer later than the rest of its leaves.
 
 Reset
 -----

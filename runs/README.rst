@@ -32,6 +32,13 @@ routed-5               a13eadc  GDS        +16.7     0.0        +10.2 0 [5]_    
 routed-6               a13eadc  GDS        +16.7     0.0        +10.0 0 [5]_    0      n/a
                        [6]_
 routed-7               a13eadc  GDS        +16.8     0.0        +10.0 0 [5]_    0      n/a
+routed-8 to routed-13  4bff29c  GDS        +1.3 to   0.0        +10.1 0 [7]_    0      n/a
+                       [6]_                +19.0                to
+                                                                +10.4
+routed-14              4bff29c  GDS        +18.5     0.0        +10.6 0 [7]_    0      n/a
+routed-15              6b9f844  GDS        +20.5     0.0        +10.3 0 [7]_    0      n/a
+                       [6]_
+routed-16              6b9f844  GDS        +24.2     0.0        +10.5 0 [7]_    0      n/a
 =====================  =======  =========  ========  =========  ====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
@@ -41,6 +48,8 @@ routed-7               a13eadc  GDS        +16.8     0.0        +10.0 0 [5]_    
    with M1 left out of signal routing.
 .. [5] 226 to 292 global-route edges over the adjusted capacity, all with free
    tracks.
+.. [7] 226 to 315 global-route edges over the adjusted capacity after repair,
+   all with free tracks; routed-16 has 252.
 .. [6] Working versions of the clock stage that led to this commit; the
    record of the hold-buffer recovery gives what each changed.
 
@@ -59,8 +68,8 @@ made with the flow of commit 77b8638 and its working versions.
 
 The clock and routed-5 to routed-7 rows come from the hold-buffer recovery
 (``hold-recovery.rst``), which also counts their hold buffers: 7,270 in
-routed-4 and 1,257 in routed-7. Routed-7 is the layout of release 1.1.
+routed-4 and 1,373 in routed-16. Routed-16 is the layout of release 1.1.
 
-``final.png`` is the layout picture of routed-4, made by ``flow/image.tcl``
+``final.png`` is the layout picture of routed-16, made by ``flow/image.tcl``
 from the final DEF. ``place.png`` is the layout picture of placement-3, made by ``make image``
 (``flow/image.tcl``) from the placed DEF.

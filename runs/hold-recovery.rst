@@ -113,14 +113,44 @@ routed-4    release 1.0                                      7,270     +12.2  +1
 routed-5    clock-4                                          1,868     +16.7  +10.2  242     0
 routed-6    and delay cells taken out after global routing   1,067     +16.7  +10.0  226     0
 routed-7    as routed-6, the last delay cell kept            1,257     +16.8  +10.0  226     0
-routed-8    and one order for all chains, cut in turn        1,184     +18.2  +10.4  n/a     0
-routed-9    and a buffer at the start of links over 8 um     1,369     +16.7  +10.2  n/a     0
-routed-10   and power recovery after global routing          1,386     +15.8  +10.1  n/a     0
-routed-11   routed-9 without the configuration gate buffer   n/a       +9.5   +10.4  n/a     0
-routed-12   routed-9 and flops back to x1 at 60 ps           1,390     +1.3   +10.2  n/a     0
-routed-13   routed-9 and flops back to x1 where they keep    1,393     +19.0  +10.1  n/a     0
+routed-8    and one order for all chains, cut in turn        1,184     +18.2  +10.4  228     0
+routed-9    and a buffer at the start of links over 8 um     1,369     +16.7  +10.2  254     0
+routed-10   and power recovery after global routing          1,386     +15.8  +10.1  251     0
+routed-11   routed-9 without the configuration gate buffer   n/a       +9.5   +10.4  315     0
+routed-12   routed-9 and flops back to x1 at 60 ps           1,390     +1.3   +10.2  270     0
+routed-13   routed-9 and flops back to x1 where they keep    1,393     +19.0  +10.1  248     0
             40 ps after the swap
+routed-14   routed-8 and flops back to x1 as in routed-13    1,205     +18.5  +10.6  226     0
+routed-15   and the x1 swap checks the flop's D pin too      1,204     +20.5  +10.3  226     0
+routed-16   and the FIFO count flops one buffer later        1,373     +24.2  +10.5  252     0
 ==========  ===============================================  ========  =====  =====  ======  ===
+
+Routed-16 is the layout of release 1.1. The sign-off command's slack check
+read the worst SS setup path lower than the flow on routed-13 to routed-16,
+always on the path from ``out_ready`` into the count of the output link's
+block FIFO, which the flow's session with both corners loaded reads with
+another port-budget reference:
+
+==========  ====================  ==============  ==========
+Run         SS setup, sign-off    FF hold         Power (mW)
+            (ps)                  (ps)
+==========  ====================  ==============  ==========
+routed-4    +18.0                 +8.4            57.82
+routed-7    +17.5                 +9.3            58.10
+routed-8    +15.2                 +10.0           58.10
+routed-9    +13.9                 +9.9            58.07
+routed-14   +9.1                  +10.0           57.80
+routed-15   +12.6                 +10.0           57.80
+routed-16   +19.1                 +10.1           57.91
+==========  ====================  ==============  ==========
+
+In routed-14 the count flop had gone back to x1, whose setup time is 23 ps
+against 15 ps at x3. Routed-15 keeps flops whose D pin has less than 40 ps
+at their size, and the count flop stayed at x3, but the path still read
++12.6 ps. Routed-16 gives the count flops one BUFx2 on each of their two
+leaf nets, so that they are clocked later than the rest of their leaves,
+and reads +19.1 ps. The chain order then has 34 links to a later clock, by at
+most 11.6 ps, at the count flops' delayed leaf.
 
 The slacks are the flow's own after the ECO stage. Routed-6 was dropped for
 its clock slew. In routed-7 the hold buffers end at 96 SI pins, 115 D pins,
@@ -150,6 +180,9 @@ routed-10   58.07       power recovery changed almost no cell
 routed-11   57.90       setup +9.5 ps at SS
 routed-12   57.81       setup +1.3 ps at SS
 routed-13   57.85       flops -0.02, link buffers +0.09, other logic +0.16
+routed-14   57.80       setup +9.1 ps at SS at sign-off
+routed-15   57.80       setup +12.6 ps at SS at sign-off
+routed-16   57.91       release 1.1
 ==========  ==========  ===========================================================
 
 Removing 6,000 hold buffers saved 0.27 mW, but the chain order first cost
@@ -161,7 +194,26 @@ at their outputs by then. The global-route stage now puts such flops back to
 x1 one at a time, and keeps the smaller flop only where its output still has
 40 ps (routed-13). Swapping at 60 ps without that check (routed-12) took the
 setup slack down to +1.3 ps. The link buffers of routed-9 cost 0.09 mW and
-were taken out again.
+were taken out again, which gives routed-14, 1,157 flops sized back and
+0.02 mW under release 1.0, but only +9.1 ps of SS setup at sign-off.
+
+Power target
+~~~~~~~~~~~~
+
+Release 1.1 aims at a workload power below release 1.0's 57.82 mW. Routed-14
+and routed-15 reach 57.80 mW, but their SS setup (+9.1 and +12.6 ps at
+sign-off) is below the 15 ps that release 1.1 keeps. Routed-16 keeps +19.1 ps
+and reads 57.91 mW, 0.09 mW (0.15%) above release 1.0, so the power target
+is missed with that figure. The attempts were a shorter scan order
+(routed-8), buffers on long links (routed-9), power recovery after global
+routing (routed-10), no buffer at the configuration gates (routed-11) and
+flops sized back to x1 (routed-12 to routed-16). The cause is the setup
+repair at the clock stage: after the chain order it sizes up flops and adds
+buffers in the depthwise lanes, and the power that this costs about equals
+what the 6,000 fewer hold buffers save. Between runs that differ in one
+small change, the workload power moved by 0.1 mW, so a margin under that is
+not held by any of these runs. The power figures rest on the SRAM's
+modelled power and on activity from a simulation without cell delays.
 
 Not checked
 -----------
