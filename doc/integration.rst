@@ -218,22 +218,24 @@ Ports          Mode    Input delay  Output delay  Driver assumed      Load
 The tree is built inside the block from the ``clk`` pin. The table gives
 its mean arrival at the 99 port registers, to which the budgets above are
 referred, the largest distance of a port register from that mean, and the
-spread over all 20,434 clock pins, from the routed layout of commit cd9c812.
-The mean arrival is what the top level balances its own registers against.
+spread over all 20,434 clock pins, SRAM clock pins included, from the routed
+layout of release 1.1. The mean arrival is what the top level balances its
+own registers against.
 
 ======  ===================  ==============  ===============================
-Corner  Mean arrival at      Port-register   Arrival over all registers
+Corner  Mean arrival at      Port-register   Arrival over all clock pins
         port registers (ps)  skew (ps)       (ps)
 ======  ===================  ==============  ===============================
-SS      294.4                8.0             273.2 to 329.7
-TT      225.7                6.2             206.5 to 248.9
-FF      187.2                7.6             165.2 to 202.7
+SS      307.2                16.3            263.2 to 335.5
+TT      235.8                12.4            193.6 to 254.3
+FF      195.8                12.3            149.7 to 208.9
 ======  ===================  ==============  ===============================
 
 The first two columns come from the sign-off command's clock check, with
 one corner loaded at a time. The spread comes from the flow's own clock
-report, which loads SS and FF together. The worst clock slew at TT is
-36.3 ps.
+report, which loads SS and FF together. The earliest pins are SRAM clock
+pins, which are fed early for the hold of their write inputs. The worst
+clock slew at TT is 36.4 ps.
 
 The first layer, each depthwise-separable layer, the luma store, the cubic
 and the output layer have clock gates for stalls and blanking, as do the
@@ -389,21 +391,19 @@ so the block's share is read from its figure.
 =========  ===========  ==========================================
 Level      Share        Drop at the workload's power
 =========  ===========  ==========================================
-Block      1% (7 mV)    VDD 0.97% (6.77 mV), VSS 0.75% (5.27 mV)
+Block      1% (7 mV)    VDD 0.60% (4.19 mV), VSS 0.63% (4.42 mV)
 Top level  2% (14 mV)   not known to the block
 =========  ===========  ==========================================
 
-The block's figures come from the whole sign-off run whole-4 on the routed
-layout of commit cd9c812, and are estimates, because the SRAM's power rests
-on its typical-only model and the added 1.5 mW. VDD is within its share by
-only 0.2 mV. Both peaks lie under one row of four clock buffers, the leaf buffer
-``clkbuf_leaf_0_clk`` and the first clock buffers of three SRAMs that it
-feeds, which draw 98 uW from one rail within 1.1 um. Feeding at the
-crossings rather than over the whole M7 straps adds 0.8 mV on VDD, and the
-rest of the rise from 0.47% on commit 4b4adad comes with the layout's
-clock buffers, at the same total current. No change of the grid gains more
-than 1.6 mV there without taking signal tracks, so the grid is unchanged.
-The run record of the IR drop gives the analysis.
+The block's figures come from the sign-off record run of release 1.1, and are
+estimates, because the SRAM's power rests on its typical-only model and the
+added 1.5 mW. In release 1.0 both peaks lay under the leaf buffer
+``clkbuf_leaf_0_clk`` with the first clock buffers of three SRAMs beside it,
+and VDD read 0.97%. The SRAM feeds now start with a smaller buffer at least
+8 um from the tree's buffers, and 5,900 fewer hold buffers draw current. The
+VDD peak now lies at an SRAM feed buffer 8 um from the root buffer on the
+south edge, and the VSS peak still under ``clkbuf_leaf_0_clk``. The run
+record of the IR drop gives the analysis of release 1.0.
 
 ``scripts/power_sources.py`` writes the crossings of a routed DEF into
 ``signoff/sru.sources.toml``, which the sign-off configuration includes. Its

@@ -7,8 +7,8 @@ inputs to links between flops under different clock gates, and about 950
 chains to the 50 ps hold of the SRAMs' write inputs. The runs below change
 the clock stage at those causes, on the same synthesized netlist and
 placement, and are judged after the clock stage and after global routing
-before any of them was routed. All use eight threads and the flow's own
-reports. Counts come from the stage's DEF, by the pin that each hold buffer
+before any of them was routed. The clock-stage runs used four threads and
+the routed runs eight, with the flow's own reports. Counts come from the stage's DEF, by the pin that each hold buffer
 drives.
 
 Runs
@@ -56,11 +56,11 @@ With one order (routed-8), 818 links cross leaves and 32 of them run to a
 later clock, by at most 1.8 ps, and the link wire between flop centres is
 46.5 mm against 60.3 mm in routed-7 and 34.7 mm in release 1.0.
 Seven buffers that placement repair had put on links of the old order drove
-nothing afterwards and were removed. Links across
-clock gates fell from 3,204 to 181. The chain order costs wire: a model of
-the same ordering on release 1.0's placement gives 75.8 mm of link wire
-against 34.7 mm, with 177 links over 50 um. Hold buffers at SI pins fell
-from 3,210 to 128.
+nothing afterwards and were removed. In a model of the per-chain order on
+release 1.0's placement and arrivals, links across clock gates fell from
+3,204 to 181, and it gave 75.8 mm of link wire against 34.7 mm, with 177
+links over 50 um. Hold buffers at SI pins fell from 3,210 to 128 after
+global routing in clock-1, and to 27 in the final netlist of routed-16.
 
 SRAM clocks
 -----------
@@ -153,11 +153,12 @@ and reads +19.1 ps. The chain order then has 34 links to a later clock, by at
 most 11.6 ps, at the count flops' delayed leaf.
 
 The slacks are the flow's own after the ECO stage. Routed-6 was dropped for
-its clock slew. In routed-7 the hold buffers end at 96 SI pins, 115 D pins,
-175 SRAM inputs, 206 other gate inputs and 667 other hold buffers. The
-SRAM inputs are those of ``u_luma_store.u_sram_0`` (91),
-``gen_layer[1]...u_sram_a0`` (34), ``gen_layer[3]...u_sram_b0`` (17) and
-five others with 14 or fewer.
+its clock slew. In routed-16, after the ECO stage's slew margin, the 1,373
+hold buffers end at 27 SI pins, 178 D pins, 193 SRAM inputs, 239 other gate
+inputs and 743 other hold buffers. The SRAM inputs are those of
+``u_luma_store.u_sram_0`` (100), ``gen_layer[1]...u_sram_a0`` (34),
+``gen_layer[1]...u_sram_a1`` (17), ``gen_layer[3]...u_sram_b0`` (16) and
+four others with 12 or fewer.
 
 Power
 -----
