@@ -160,6 +160,15 @@ inputs and 743 other hold buffers. The SRAM inputs are those of
 ``gen_layer[1]...u_sram_a1`` (17), ``gen_layer[3]...u_sram_b0`` (16) and
 four others with 12 or fewer.
 
+``make hold-chains`` on routed-16 with the SPEF of its sign-off record run
+finds 637 chain ends: 27 at SI pins (34 buffers), 178 at D pins (194), 193
+at SRAM inputs (525) and 239 at other gate inputs (620). Without its chain,
+72 ends would miss hold, 64 would keep 0 to 10 ps and 486 would keep 10 ps
+or more. 869 buffers serve only ends of the last kind, so they were added on
+the estimates of the clock and global-route stages and the routed layout no
+longer needs them. Removing them after routing is the next step that this
+record points to; it was not tried.
+
 Power
 -----
 
