@@ -185,3 +185,76 @@ Frozen, levels and faults have nothing to judge (no [frozen] table, no
 hardened block inside, no listed fault), and antenna has no rules in the
 kit. The DRC deck sampled its default 177 windows, the SRAMs are black
 boxes, and LVS traced metal only, as in whole-4.
+
+Record run 1.1
+--------------
+
+The layout of release 1.1 (routed-16, with the ECO slew margin of commit
+e86565a) was signed off in the working checkout to renew
+``runs/signoff.csv``::
+
+    make signoff BUILD=<layout folder> THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record
+
+It ended in SIGNOFF PASS (29 passed; frozen, antenna, levels and faults
+not applicable, and record not compared because the run wrote it) and wrote
+16 figures. Against release 1.0 the changed ones are:
+
+=====================  ===========  ===========
+Figure                 Release 1.0  Release 1.1
+=====================  ===========  ===========
+Cell area (um2)        15,455.3     15,009.1
+Setup slack, SS (ns)   0.018037     0.019087
+Hold slack, FF (ns)    0.008414     0.010058
+Power (mW)             57.8198      57.9056
+Wire length (um)       1,067,790    1,084,010
+=====================  ===========  ===========
+
+The worst SS setup path runs from ``out_ready`` into the count of the
+output link's acknowledgment FIFO, and the worst FF hold path is a scan link
+in the cubic (``sum_center_q[0][9]`` to ``sum_near_q[1][10]``, SI). The
+electrical check passed 13 of 13 items. A first record run on the same layout
+without the ECO slew margin had failed it on two pins (320.2 and 322.6 ps
+against 320 ps at SS), and was stopped. Mutant 14 (a clock gate's enable
+stuck at 1) counted as a survivor in this run, where release 1.0's run had
+proved it equivalent. This run shared the machine with a CI run, and the
+release run below decides it again. The project's own checks passed (SCAN
+PASS, the reset runs, floorplan 18 passed, slices 5,912 registers with 0
+faults after placement and after the ECO, SLVT 12.3% of 92,251 cells).
+
+Release run 1.1 (clean checkout)
+--------------------------------
+
+The release run was made from a fresh clone of commit b9d5f16 with an
+empty build folder, as one command that rebuilt synthesis, the layout, the
+netlists, the feed points and the hand-off views, ran the sign-off command
+with the release bars and then the project's own checks::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+    make signoff rc 0 after 3816 s
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+           all : 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           control : 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check held the run's figures to those of the record run above,
+and all matched (setup 0.019087 ns, hold 0.010058 ns, 57.906 mW). The other
+checks passed too, and the report's release flag is set. The project's own
+checks then passed: ``SCAN PASS`` through all 16 chains, the four-state
+reset runs, the floorplan check (18 passed), the slice check after
+placement and after the ECO (5,912 registers, 0 faults each) and the SLVT
+share (12.3% of 92,251 cells). Mutant 14 survived here too, where release
+1.0's run had proved it equivalent. The DRC deck sampled its default 177
+windows, the SRAMs are black boxes, and LVS traced metal only.
+
