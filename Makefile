@@ -20,6 +20,7 @@ CLOCKED   := $(BUILD)/cts.odb
 GROUTED   := $(BUILD)/groute.odb
 ROUTED    := $(BUILD)/route.odb
 ECO       := $(BUILD)/eco.odb
+LAST_ECO  ?= $(ECO)
 FINAL     := $(BUILD)/final.odb
 GDS       := $(BUILD)/final.gds
 VIEWS     := $(BUILD)/views
@@ -57,7 +58,7 @@ CTS_INPUTS       := $(PLACED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HO
 GROUTE_INPUTS    := $(CLOCKED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/global_route.tcl flow/report.tcl
 ROUTE_INPUTS     := $(GROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/route.tcl flow/report.tcl
 ECO_INPUTS       := $(ROUTED) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/eco.tcl flow/report.tcl
-FINAL_INPUTS     := $(ECO) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/final.tcl scripts/gds_merge.py
+FINAL_INPUTS     := $(LAST_ECO) $(SDC_FUNC) flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/final.tcl scripts/gds_merge.py
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(TOP) $(SYNTH_UNITS))
@@ -80,7 +81,7 @@ $(BUILD)/route.sum: $(GROUTED) FORCE
 $(BUILD)/eco.sum: $(ROUTED) FORCE
 	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(CORNERS))
 
-$(BUILD)/final.sum: $(ECO) FORCE
+$(BUILD)/final.sum: $(LAST_ECO) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION) $(CORNERS))
 
 # synthesis
@@ -130,7 +131,7 @@ $(ECO): $(BUILD)/eco.sum
 
 # final database, netlist, abstract, constraints and GDS
 $(FINAL): $(BUILD)/final.sum
-	$(call stage,final,$(ECO),flow/final.tcl,extracted)
+	$(call stage,final,$(LAST_ECO),flow/final.tcl,extracted)
 	$(call clock_report,$@,$(CORNERS),extracted) > $(BUILD)/final_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/final_clock.rpt; exit 1; }
 	$(call clock_report,$@,tt,extracted) >> $(BUILD)/final_clock.rpt 2>&1 || { tail -n 20 $(BUILD)/final_clock.rpt; exit 1; }
 
@@ -194,9 +195,10 @@ handoff: $(GDS) $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_fu
 	  --chains $(HANDOFF)/$(TOP)_scan_chains.txt
 
 # the committed abstract and models, rebuilt from the routed layout
+VIEWS_DIR ?= views/release-1.1
 views-refresh: handoff
-	mkdir -p views
-	cp $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib $(VIEWS_DIR)/
 
 # the view check refuses a renamed pin, a fast model with the slow arcs and two swapped flops
 FAULTS := $(BUILD)/view_faults
@@ -263,21 +265,25 @@ sources: signoff/$(TOP).sources.toml
 signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --output $@
 
-# The whole sign-off: the command on the routed layout, then the project's own checks of what it
-# does not measure. Every part runs, and the target fails if any part failed.
+# The whole sign-off: the command on release 1.1's routed layout and on the ECO's, then the project's
+# own checks of what it does not measure on both. Every part runs, and the target fails if any part
+# failed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
+	$(MAKE) --no-print-directory range-handoff THREADS=$(THREADS) || status=1; \
 	signoff run signoff/$(TOP).toml -D layout=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-sim reset-xcheck checks final-checks vt-share; do \
+	signoff run signoff/$(TOP)_range.toml -D base=$(BUILD) --out build/signoff/$(TOP)_range -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
 
 # CI rules on the routed layout
+ROUTED_DRC ?= $(BUILD)/eco_drc.rpt
 routed-checks: $(FINAL)
-	CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) DRC_REPORT=$(BUILD)/eco_drc.rpt \
+	CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 STAGE_INPUT=$(FINAL) DRC_REPORT=$(ROUTED_DRC) \
 	  $(PNR_RUN) scripts/check_routed.tcl
 
 # scan shift through every chain of the placed netlist
@@ -291,3 +297,76 @@ reset-xcheck:
 # the checks that CI runs
 test:
 	bash scripts/test.sh
+
+# Release 1.2 adds the output range as a functional ECO on release 1.1's final database, which the
+# targets above still build unchanged. The patches in eco/ are applied to a copy of the sources
+# under the ECO's folder, where the cases are generated again, and the copy is synthesized with the
+# same script. The range stage copies the changed cones into the base database.
+RANGE       := build/$(TOP)_range
+RANGE_SRC   := $(RANGE)/src
+RANGE_BASE  ?= $(BUILD)
+RANGE_MAKE   = $(MAKE) --no-print-directory BUILD=$(RANGE) RANGE_BASE=$(BUILD) LAST_ECO=$(RANGE)/range.odb \
+  RTL_FILES="$(sort $(wildcard $(RANGE_SRC)/rtl/*.sv))" THREADS=$(THREADS)
+RANGE_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/range_eco.tcl flow/report.tcl scripts/eco_cones.py $(SDC_FUNC)
+
+.PHONY: range-src range-synth range range-final range-handoff range-checks range-equivalence range-routed-checks range-views-refresh
+
+$(RANGE)/src.sum: FORCE
+	$(call stamp,eco/rtl.patch eco/test.patch $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/* tb/scan/* model/*.py tests/cases/*)),)
+
+$(RANGE_SRC)/patched: $(RANGE)/src.sum
+	rm -rf $(RANGE_SRC)
+	mkdir -p $(RANGE_SRC)
+	cp -r rtl tb model tests $(RANGE_SRC)/
+	patch -d $(RANGE_SRC) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(RANGE_SRC) -p1 --no-backup-if-mismatch < eco/test.patch
+	rm -f $(RANGE_SRC)/tests/cases/*.hex
+	$(PYTHON) $(RANGE_SRC)/model/gen_cases.py --out $(RANGE_SRC)/tests/cases
+	touch $@
+
+range-src: $(RANGE_SRC)/patched
+
+range-synth: range-src
+	$(RANGE_MAKE) synth
+
+# The range stage: the changed cones of the patched netlist, placed, clocked, stitched into the
+# chains, repaired and routed on the base database.
+$(BUILD)/range.sum: FORCE
+	$(call stamp,$(RANGE_BASE)/final.odb $(RANGE_BASE)/scan_chains.txt $(RANGE_BASE)/synth/$(TOP).v $(NETLIST) $(RANGE_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/range.odb: $(BUILD)/range.sum
+	$(PYTHON) scripts/eco_cones.py --old $(RANGE_BASE)/synth/$(TOP).v --new $(NETLIST) --lef-dir $(PLATFORM_DIR)/lef \
+	  --output $(BUILD)/cones.tcl > $(BUILD)/cones.log 2>&1 || { tail -n 20 $(BUILD)/cones.log; exit 1; }
+	STAGE=range STAGE_INPUT=$(RANGE_BASE)/final.odb STAGE_SCRIPTS=flow/range_eco.tcl STAGE_REPORTS=flow/report.tcl PARASITICS=extracted \
+	  BASE_DIR=$(RANGE_BASE) CONES=$(BUILD)/cones.tcl CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/range.log 2>&1 || { tail -n 20 $(BUILD)/range.log; exit 1; }
+	grep -h '^range:\|^timing:' $(BUILD)/range.log
+
+range: range-synth $(FINAL)
+	$(RANGE_MAKE) $(RANGE)/range.odb
+
+range-final: range
+	$(RANGE_MAKE) gds
+
+range-handoff: range-final
+	$(RANGE_MAKE) handoff
+
+range-equivalence: range-final
+	$(RANGE_MAKE) equivalence
+
+# release 1.2's views, which are the hand-off
+range-views-refresh: range-handoff
+	$(RANGE_MAKE) views-refresh VIEWS_DIR=views
+
+range-routed-checks: range-final
+	$(RANGE_MAKE) routed-checks ROUTED_DRC=$(RANGE)/range_drc.rpt
+
+# the project's own checks on the ECO's layout: slices after its placement and on the final layout,
+# floorplan and chains, Vt share, scan shift and the four-state reset run on the patched sources
+range-checks: range-final
+	$(PYTHON) scripts/check_slices.py --def $(RANGE)/range.def --lef-dir $(PLATFORM_DIR)/lef
+	$(PYTHON) scripts/check_floorplan.py --def $(RANGE)/final.def --netlist $(RANGE)/synth/$(TOP).v --lef-dir $(PLATFORM_DIR)/lef \
+	  --flow flow --chains $(RANGE)/scan_chains.txt
+	$(RANGE_MAKE) final-checks vt-share scan-sim
+	SRU_XSIM="$(XSIM_RUN)" SRU_XCHECK_LOGS=$(CURDIR)/$(RANGE)/xcheck bash $(RANGE_SRC)/tb/reset_xcheck.sh \
+	  "+test=reset +seed=1 +cases=tests/cases" "+test=flat +cases=tests/cases"
