@@ -368,5 +368,6 @@ range-checks: range-final
 	$(PYTHON) scripts/check_floorplan.py --def $(RANGE)/final.def --netlist $(RANGE)/synth/$(TOP).v --lef-dir $(PLATFORM_DIR)/lef \
 	  --flow flow --chains $(RANGE)/scan_chains.txt
 	$(RANGE_MAKE) final-checks vt-share scan-sim
+	mkdir -p "$(RANGE)/xcheck/test=reset,seed=1,cases=tests" "$(RANGE)/xcheck/test=flat,cases=tests"
 	SRU_XSIM="$(XSIM_RUN)" SRU_XCHECK_LOGS=$(CURDIR)/$(RANGE)/xcheck bash $(RANGE_SRC)/tb/reset_xcheck.sh \
 	  "+test=reset +seed=1 +cases=tests/cases" "+test=flat +cases=tests/cases"

@@ -120,17 +120,26 @@ Bias                        s, 96 .. 103   Offset ``96 + o``: output channel ``o
                                            (96 .. 99 for the output layer)
 Shift                       s, 112         Right shift of the stage                  0 .. 23      0
 Line width ``W``            0x400          Pixels per line                           64 .. 1920   1920
+Output low                  0x401          Lowest output pixel value                 0 .. 1023    0
+Output high                 0x402          Highest output pixel value                0 .. 1023    1023
 ==========================  =============  ========================================  ===========  =========
 
 Here ``s`` stands for the stage number in bits 9:7. Weights are signed 8-bit
 (data bits 15:8 are ignored), biases signed 16-bit, and the shift and width
 unsigned. Window row ``i`` and column ``j`` run from 0 at the top left to 2
 at the bottom right of the 3x3 window. Any other address, a stage number over
-``2 x LAYERS + 1``, a shift over 23 or a width outside 64 to 1920 is
-acknowledged with status 2 and changes nothing. The shift and the width are
-checked on all 16 data bits. At ``LAYERS = 3`` every stage number is valid.
+``2 x LAYERS + 1``, a shift over 23, a width outside 64 to 1920 or an output
+limit over 1023 is acknowledged with status 2 and changes nothing. The shift,
+the width and the output limits are checked on all 16 data bits. At ``LAYERS = 3`` every stage number is valid.
 Inside a frame every configuration word is acknowledged with status 1,
 whatever its address and value.
+
+The output limits exist from release 1.2 on. Release 1.1 has no register at
+0x401 or 0x402 and acknowledges a word at either address with status 2. Every
+output pixel ``p``, after the clamp of the sum to 0 .. 1023, is replaced by
+``min(max(p, low), high)``, so with ``low > high`` every pixel of the block
+equals ``high``. At the reset values the limits change no pixel, and the
+narrow video range is set by ``low = 64`` and ``high = 940``.
 
 A configuration word is applied only while the block is idle. It takes effect
 before any pixel accepted after it. A reset returns every register to the

@@ -24,8 +24,8 @@ west edge to the east edge.
 Unit                                 Work in each slot                                   Storage
 ===================================  ==================================================  =======================
 Input link (``sru_input_link``)      Registers the word, routes pixels to the luma       Input register, width,
-                                     store and configuration writes to the               framing state
-                                     configuration bus, queues one acknowledgment per
+                                     store and configuration writes to the               output limits,
+                                     configuration bus, queues one acknowledgment per    framing state
                                      configuration word, pads a short last row
 Luma store (``sru_luma_store``)      Reads one word per four columns, builds the         2 SRAMs
                                      first layer's 3-row column and the cubic's 5-row
@@ -39,8 +39,8 @@ copies                               pointwise lanes that multiply and accumulat
 Output layer (``sru_output_layer``)  Four lanes take the last layer's eight channels     32 weights, 4 biases
                                      one per cycle and give four residuals
 Cubic interpolator (``sru_cubic``)   Vertical pass at the luma store's column, FIFO of   Vertical FIFO
-                                     vertical results, horizontal pass, residual add
-                                     and limit
+                                     vertical results, horizontal pass, residual add,
+                                     clamp and output limits
 Output link (``sru_output_link``)    Block FIFO with room for every block in flight,     Block FIFO,
                                      acknowledgments merged with blocks, output          acknowledgment queue
                                      register
@@ -433,3 +433,33 @@ Total at ``LAYERS = 3``                                    81,500   13,800
 Cells are counted by unit at the first synthesis, and ``LAYERS`` is then set
 within 1 to 3 to come nearest 85,000. SLVT cells may be at most 32% of all
 cells, and LVT is the base library.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the output limits of the interface description (registers
+0x401 and 0x402). It was made after release 1.1 was signed off, so the RTL,
+scripts and routed database of release 1.1 stay as they are, and the change
+is a functional ECO on that database.
+
+The two registers sit beside the width register in the input link, on the
+ungated clock. A unit behind a clock gate would miss the write, because its
+clock is shut while the block is idle, which is when writes are applied. The
+address check of the input link accepts both addresses. The limits are static
+inside a frame, and the compare and select follow the clamp in the cubic's
+residual-add stage, with no new register stage, so the latency budget and the
+cubic's clock-gate enable are unchanged.
+
+The RTL change and the matching changes of the testbench, the reference model
+and the case generator are patches, which make applies to a copy of the
+sources under the ECO's build folder, where every case is generated again.
+The patched generator moves release 1.1's probe of an unknown address from
+0x401 to 0x403. The ECO stage synthesizes the patched RTL with the same
+script, copies the fan-in cones of every changed end point into release 1.1's
+final database, removes the gates left driving nothing, places the new cells
+with every other cell fixed, clocks the new registers from a leaf of the
+ungated clock near them, stitches them into the scan chains so that the
+chains stay within one flop of each other, repairs the changed nets with the
+flow's 10 ps hold margin, and routes them. The ECO has its own sign-off
+configuration, with the same limits and a frozen table that keeps the ports,
+pins, pin order, outline and placement of release 1.1.
