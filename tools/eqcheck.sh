@@ -10,7 +10,7 @@ work=$(realpath -m "$2")
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${THREADS:-4}
 stages=$(realpath "${STAGES_DIR:-build/sru/synth/stages}")
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 
 rm -rf "$work"
 mkdir -p "$work/in"

@@ -8,7 +8,8 @@ PNR_TOOL      := laypnr
 PNR_VERSION   := $(shell $(PNR_TOOL) -version 2>/dev/null | head -n 1)
 PNR_RUN        = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
 PNR_HOOKS     := tools/pnr_hooks.tcl
-export PNR_HOOKS
+ECO_HOOKS     := tools/eco_hooks.tcl
+export PNR_HOOKS ECO_HOOKS
 
 # simulation and equivalence
 SIM_TOOL      := poppy
