@@ -252,8 +252,9 @@ $(FINAL_NETLIST): $(FINAL) flow/write_netlist.tcl
 	STAGE_INPUT=$(FINAL) NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_final_netlist.log 2>&1 || { tail -n 20 $(BUILD)/write_final_netlist.log; exit 1; }
 
 .PHONY: equivalence routed-checks test scan-sim reset-xcheck signoff
+EQUIV_DESIGN ?= design.json
 equivalence: $(FINAL_NETLIST)
-	STAGES_DIR=$(BUILD)/synth/stages THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
+	STAGES_DIR=$(BUILD)/synth/stages DESIGN_JSON=$(EQUIV_DESIGN) THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
 
 # Vt mix of the final netlist
 vt-share: $(FINAL_NETLIST)
@@ -305,11 +306,14 @@ test:
 RANGE       := build/$(TOP)_range
 RANGE_SRC   := $(RANGE)/src
 RANGE_BASE  ?= $(BUILD)
-RANGE_MAKE   = $(MAKE) --no-print-directory BUILD=$(RANGE) RANGE_BASE=$(BUILD) LAST_ECO=$(RANGE)/range.odb \
+RANGE_MAKE   = $(MAKE) --no-print-directory BUILD=$(RANGE) RANGE_BASE=$(BUILD) LAST_ECO=$(RANGE)/range.odb EQUIV_DESIGN=eco/design.json \
   RTL_FILES="$(sort $(wildcard $(RANGE_SRC)/rtl/*.sv))" THREADS=$(THREADS)
-RANGE_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) flow/range_eco.tcl flow/report.tcl scripts/eco_cones.py $(SDC_FUNC)
+RANGE_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/range_eco.tcl flow/report.tcl flow/range_report.tcl \
+  scripts/eco_cones.py $(SDC_FUNC)
+CELL_LIBS    := $(foreach flavour,L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib*)))))
 
-.PHONY: range-src range-synth range range-final range-handoff range-checks range-equivalence range-routed-checks range-views-refresh
+.PHONY: range-src range-synth range range-final range-handoff range-checks range-equivalence range-routed-checks range-views-refresh range-frozen
 
 $(RANGE)/src.sum: FORCE
 	$(call stamp,eco/rtl.patch eco/test.patch $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/* tb/scan/* model/*.py tests/cases/*)),)
@@ -336,11 +340,13 @@ $(BUILD)/range.sum: FORCE
 
 $(BUILD)/range.odb: $(BUILD)/range.sum
 	$(PYTHON) scripts/eco_cones.py --old $(RANGE_BASE)/synth/$(TOP).v --new $(NETLIST) --lef-dir $(PLATFORM_DIR)/lef \
-	  --output $(BUILD)/cones.tcl > $(BUILD)/cones.log 2>&1 || { tail -n 20 $(BUILD)/cones.log; exit 1; }
-	STAGE=range STAGE_INPUT=$(RANGE_BASE)/final.odb STAGE_SCRIPTS=flow/range_eco.tcl STAGE_REPORTS=flow/report.tcl PARASITICS=extracted \
-	  BASE_DIR=$(RANGE_BASE) CONES=$(BUILD)/cones.tcl CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(foreach lib,$(CELL_LIBS),--liberty $(lib)) --work $(BUILD)/cones --output $(BUILD)/range_cones.tcl \
+	  > $(BUILD)/cones.log 2>&1 || { tail -n 20 $(BUILD)/cones.log; exit 1; }
+	grep -h '^eco_cones:' $(BUILD)/cones.log | grep -v 'changed register'
+	STAGE=range STAGE_INPUT=$(RANGE_BASE)/final.odb STAGE_SCRIPTS=flow/range_eco.tcl \
+	  STAGE_REPORTS="flow/report.tcl flow/range_report.tcl" PARASITICS=extracted CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
 	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/range.log 2>&1 || { tail -n 20 $(BUILD)/range.log; exit 1; }
-	grep -h '^range:\|^timing:' $(BUILD)/range.log
+	grep -h '^range:\|^timing:' $(BUILD)/range.log | grep -v 'clocked from\|^range: new flop'
 
 range: range-synth $(FINAL)
 	$(RANGE_MAKE) $(RANGE)/range.odb
@@ -353,6 +359,11 @@ range-handoff: range-final
 
 range-equivalence: range-final
 	$(RANGE_MAKE) equivalence
+
+# the frozen table of the ECO's sign-off configuration, from the cells that the range stage removed
+range-frozen: range
+	$(PYTHON) scripts/frozen_table.py --removed $(RANGE)/range_removed.txt --start '$$base/final.def' \
+	  --output signoff/$(TOP)_range.frozen.toml
 
 # release 1.2's views, which are the hand-off
 range-views-refresh: range-handoff

@@ -125,3 +125,69 @@ added R10. Runs are named by their testbench plusargs (``test=NAME``).
        drain, random gaps and stalls), ``test=line_even`` (9.43 cycles per
        pixel), and the cubic's assertion that no residual finds its vertical
        columns missing
+
+Release 1.2
+-----------
+
+The plan for the output range, made as a functional ECO on release 1.1's
+routed database, had a review of its own against the statement of work and
+the design as built at release 1.1. It gave these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.1's configuration case probes an unknown address at 0x401
+       (word 605, data 64) and expects status 2. With the new register it is
+       applied with status 0 and sets the low limit to 64, so 26 of the
+       case's 320 pixel beats change and the configuration and stall runs and
+       the model's status test fail.
+     - Major
+     - The test patch moves the probe to 0x403, every case is generated
+       again in the ECO's copy of the sources, and the ECO's bench reads that
+       copy. Words at 0x401 and 0x402 are no longer claimed to give the beats
+       of release 1.1.
+     - ``test=config`` and ``test=stall +seed=2`` of the patched bench (the
+       probe at 0x403, a write of 0 to 0x401 with status 0), the patched
+       model's status test, on the patched RTL and on the ECO's netlist
+   * - E2
+     - The cubic's registers sit behind one gate whose enable is the OR of
+       its stage valids. A new output stage that loads on the block valid
+       needs that term in the enable, or the gate stays shut at the last
+       block of a frame and the last beat repeats the block before it. Range
+       registers in a gated unit would miss writes while idle in the same
+       way.
+     - Critical
+     - The range registers sit on the input link's ungated clock. The
+       compare and select stay in the residual-add stage, which kept its
+       slack, so no stage and no gate enable change. The cone copy takes
+       every changed end point, clock-gate enables included.
+     - Equivalence of the ECO's final netlist with the patched RTL (the
+       project's equivalence run and the sign-off equivalence check), the
+       sign-off gate-level runs on the ECO's netlist, and the last block of
+       the 64 x 1, 64 x 2 and 65 x 3 frames checked in range in
+       ``test=widths`` and ``test=stall +seed=1``
+   * - E3
+     - Four chains hold 1,277 flops and twelve 1,276. Twenty new flops put
+       into the two or three nearest chains leave a spread of about seven,
+       against the chain check's one.
+     - Minor
+     - The new flops are spread over all 16 chains, one or two each, nearest
+       first.
+     - The floorplan and chain check on the ECO's layout (``make
+       range-checks``) and the scan shift simulation of the ECO's netlist
+   * - E4
+     - The worst FF hold of release 1.1 is +10.06 ps, on a scan link in the
+       cubic beside the new select. A repair of the changed nets without the
+       flow's margin leaves new links with a few ps.
+     - Minor
+     - The ECO repairs with the flow's 10 ps hold margin.
+     - The slack check of the ECO's sign-off configuration at FF, and the
+       worst new paths in the ECO's run record
+

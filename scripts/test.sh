@@ -41,6 +41,12 @@ step bench signoff run signoff/sru.toml --only lock,design,bench --out build/sig
 step mutants signoff run signoff/sru.toml --only coverage,mutants --out build/signoff/test-mutants -j "$jobs"
 step reset-xcheck make reset-xcheck
 
+# release 1.2: the patched sources, their model, bench, coverage and mutants
+step range-src make range-src
+step range-model python3 -m pytest -q -p no:cacheprovider build/sru_range/src/model
+step range-bench signoff run signoff/sru_range.toml --only design,bench --out build/signoff/test-range-bench -j "$jobs"
+step range-mutants signoff run signoff/sru_range.toml --only coverage,mutants --out build/signoff/test-range-mutants -j "$jobs"
+
 echo "== flow: make gds (log in build/test/flow.log)"
 if wait $flow; then
   passed=$((passed + 1))
@@ -54,6 +60,12 @@ if wait $flow; then
   step vt-share make vt-share THREADS="$threads"
   step handoff make handoff THREADS="$threads"
   step equivalence env EQUIV_BUDGET_S=900 make equivalence THREADS="$jobs"
+
+  # release 1.2: the ECO on the routed database through detailed routing, and its netlist's proof
+  step range make range-final THREADS="$threads"
+  step range-routed make range-routed-checks THREADS="$threads"
+  step range-checks make range-checks THREADS="$threads"
+  step range-equivalence env EQUIV_BUDGET_S=900 make range-equivalence THREADS="$jobs"
 else
   failed=$((failed + 1))
   failures="$failures flow"

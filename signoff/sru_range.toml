@@ -1,0 +1,29 @@
+include = ["signoff/sru.limits.toml", "signoff/sru.sources.toml", "signoff/sru.common.toml", "signoff/sru_range.frozen.toml"]
+design = "eco/design.json"
+
+# release 1.2: the output range, an ECO on release 1.1's final database
+[vars]
+layout = "build/sru_range"
+base = "build/sru"
+
+[files]
+synth = "$layout/synth/sru.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# release 1.2's hand-off abstract and models, equal to those that make range-handoff builds
+[[rebuilt]]
+committed = "views/sru.lef"
+built = "$layout/handoff/sru.lef"
+
+[[rebuilt]]
+committed = "views/sru_ss.lib"
+built = "$layout/handoff/sru_ss.lib"
+
+[[rebuilt]]
+committed = "views/sru_ff.lib"
+built = "$layout/handoff/sru_ff.lib"
