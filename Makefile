@@ -313,7 +313,7 @@ RANGE_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/ran
 CELL_LIBS    := $(foreach flavour,L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_*.lib*)))))
 
-.PHONY: range-src range-synth range range-final range-handoff range-checks range-equivalence range-routed-checks range-views-refresh range-frozen
+.PHONY: range-src range-synth range range-final range-handoff range-checks range-equivalence range-routed-checks range-views-refresh range-frozen range-image
 
 $(RANGE)/src.sum: FORCE
 	$(call stamp,eco/rtl.patch eco/test.patch $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/* tb/scan/* model/*.py tests/cases/*)),)
@@ -364,6 +364,18 @@ range-equivalence: range-final
 range-frozen: range
 	$(PYTHON) scripts/frozen_table.py --removed $(RANGE)/range_removed.txt --start '$$base/final.def' \
 	  --output signoff/$(TOP)_range.frozen.toml
+
+# the ECO's region with its added cells highlighted, and the whole layout
+range-image: range-final flow/range_image.tcl flow/image.tcl
+	awk '/^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$3 !~ /^FILLER/ { print $$2 }' \
+	  $(BUILD)/final.def | sort > $(RANGE)/start_cells.txt
+	awk '/^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$3 !~ /^FILLER/ { print $$2 }' \
+	  $(RANGE)/final.def | sort | comm -13 $(RANGE)/start_cells.txt - > $(RANGE)/added_cells.txt
+	DEF=$(RANGE)/final.def ADDED=$(RANGE)/added_cells.txt IMAGE=$(RANGE)/range.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) -exit flow/range_image.tcl > $(RANGE)/range_image.log 2>&1 || { tail -n 20 $(RANGE)/range_image.log; exit 1; }
+	grep '^range_image:' $(RANGE)/range_image.log
+	DEF=$(RANGE)/final.def IMAGE=$(RANGE)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(RANGE)/image.log 2>&1 || { tail -n 20 $(RANGE)/image.log; exit 1; }
 
 # release 1.2's views, which are the hand-off
 range-views-refresh: range-handoff
