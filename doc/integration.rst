@@ -52,13 +52,16 @@ Ports                           Edge   Layer  Range along the edge (um)
 Views
 -----
 
-``make handoff`` collects the views below in ``build/sru/handoff`` from the
-final routed database, and then checks them against each other and against
-the block's own timing (see View check). The abstract and both Liberty models
-are also committed under ``views/``, each with a first comment line that says
-that it is generated. ``make views-refresh`` rebuilds them and copies them
-there, and the sign-off configuration requires the committed copies to equal
-the built ones.
+The views of release 1.2 are the hand-off. ``make range-handoff`` collects
+the views below in ``build/sru_range/handoff`` from the ECO's final routed
+database, and then checks them against each other and against the block's
+own timing (see View check). The abstract and both Liberty models are also
+committed under ``views/``, each with a first comment line that says that it
+is generated. ``make range-views-refresh`` rebuilds them and copies them
+there, and the ECO's sign-off configuration requires the committed copies to
+equal the built ones. Release 1.1's views are built by ``make handoff`` in
+``build/sru/handoff`` and committed under ``views/release-1.1``, where its own
+configuration holds them (``make views-refresh``).
 
 =======================  ======  ==================================  ====================================
 File                     Corner  Contents                            Estimate
@@ -101,6 +104,21 @@ uncertainty. Flat timing at the top level can read hold inside a block 4 to
 sign-off extraction by up to 4.4 ps on release 1.0, so the block keeps that
 margin for the top level. A top level that times the block flat should
 expect its hold slack inside the block to be at least 0 ps, not 10 ps.
+
+Release 1.2 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the output low and high registers at 0x401 and 0x402 (the
+interface description gives them). They reset to 0 and 1023, which change no
+pixel, so a top level that never writes them sees release 1.1's beats, apart
+from the acknowledgment of a word at either address: status 0 where release
+1.1 gave 2. The ports, pins, pin order, outline and placement of release 1.1
+are kept, and the abstract ``sru.lef`` is byte for byte that of release 1.1.
+The layout, both Liberty models, both SPEF files, the scan netlist and the
+chain table change. Twenty new scan flops sit on the chains, one or two on
+each, so the chains hold 1,277 or 1,278 flops (1,276 or 1,277 at release
+1.1). The constraints keep their budgets, but the port budgets refer to
+another register whose clock arrival is nearest the mean.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -266,25 +284,29 @@ ports do during and after reset.
 Scan
 ----
 
-The block has 16 scan chains of 1,276 or 1,277 flops. Chain ``i`` runs from
+The block has 16 scan chains of 1,277 or 1,278 flops (release 1.2; 1,276
+or 1,277 at release 1.1). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. The order follows the clock tree: clock
 gate by clock gate from the latest arrival to the earliest, and leaf by leaf
 within a gate, and each chain takes the next 1,276 or 1,277 flops of that
-order. The chains therefore differ from those of release 1.0, which
-followed placement alone, and a test program must take the chain table of
-the release that it tests. ``scan_en`` selects
+order. The ECO of release 1.2 puts its 20 new flops between two flops of a
+chain near each, one or two a chain, with the shorter chains first. The
+chains therefore differ between releases (release 1.0's followed placement
+alone), and a test program must take the chain table of the release that it
+tests. ``scan_en`` selects
 shift and is also the test enable of every clock gate, so shift reaches every
 register. ``scan_out`` is gated by ``scan_en`` and is low in functional mode.
 
 ==============  ================  =================  ======
 Chains          Scan input        Scan output        Flops
 ==============  ================  =================  ======
-0, 2, 6, 14     ``scan_in[i]``    ``scan_out[i]``    1,277
-the other 12    ``scan_in[i]``    ``scan_out[i]``    1,276
+0, 5, 6, 9,     ``scan_in[i]``    ``scan_out[i]``    1,278
+11 to 14
+the other 8     ``scan_in[i]``    ``scan_out[i]``    1,277
 ==============  ================  =================  ======
 
-The 16 chains hold all 20,420 flops of the block. The lengths come from
-the chain table of the release run. The chain table has one title line
+The 16 chains hold all 20,440 flops of release 1.2. The lengths come from
+the ECO's chain table, built by ``make range-final``. The chain table has one title line
 (``chain position instance inversions``) and then one row for each flop, in
 chain order, so it gives each chain's scan ports (by its number), its
 length and its ordered flops.
