@@ -15,3 +15,19 @@ sru,setup_slack_ns,0.019087
 sru,synth_cells,85733
 sru,timed_endpoints,109715
 sru,wire_length_um,1.08401e+06
+sru_range,bench_cycles,155297
+sru_range,bench_input_cycles_per_pixel,8
+sru_range,bench_lag_excess_cycles,132
+sru_range,cell_area_um2,15135.9
+sru_range,core_area_um2,82136.2
+sru_range,die_area_um2,84667.9
+sru_range,excepted_endpoints,0
+sru_range,exceptions,2
+sru_range,hold_slack_ns,0.01004
+sru_range,period_ns,0.714
+sru_range,pixel_rate_mpps,175.07
+sru_range,power_mw,58.1063
+sru_range,setup_slack_ns,0.025252
+sru_range,synth_cells,86108
+sru_range,timed_endpoints,109815
+sru_range,wire_length_um,1.09824e+06

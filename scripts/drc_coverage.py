@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Counts the cells that an ECO added, and the 10 um tiles that hold them, inside the windows that the DRC deck checked."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+
+TILE_UM = 10.0
+
+
+# Layers 21, 25, 35, 45 and 55 of the kit's map are clipped on all four sides of a window, where rails, straps
+# and the boundary run on past it.
+CLIPPED_LAYERS = ((21, 0), (25, 0), (35, 0), (45, 0), (55, 0))
+
+
+def window_box(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = None
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) not in CLIPPED_LAYERS:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        bbox = region.bbox().to_dtype(layout.dbu)
+        box = bbox if box is None else box + bbox
+    if box is None or box.width() > 2 * TILE_UM or box.height() > 2 * TILE_UM:
+        sys.exit(f"drc_coverage: no window found in {path} ({box})")
+    return box
+
+
+def added_places(def_path, added_path, lef_sizes):
+    names = {line.strip() for line in open(added_path) if line.strip()}
+    units = None
+    places = {}
+    in_components = False
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(def_path):
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if in_components:
+            match = pattern.match(line)
+            if match and match.group(1) in names:
+                width, height = lef_sizes.get(match.group(2), (0.0, 0.0))
+                x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                places[match.group(1)] = (x + width / 2, y + height / 2)
+    missing = names - places.keys()
+    if missing:
+        sys.exit(f"drc_coverage: {len(missing)} added cells not placed in {def_path}, e.g. {sorted(missing)[0]}")
+    return places
+
+
+def lef_sizes(lef_dir):
+    sizes = {}
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--added", required=True, help="added cell names, one a line, as the DEF writes them")
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--drc", action="append", required=True, help="folder of a drc run with its window*.gds")
+    args = parser.parse_args()
+
+    places = added_places(args.def_path, args.added, lef_sizes(args.lef_dir))
+    tiles = {(int(x // TILE_UM), int(y // TILE_UM)) for x, y in places.values()}
+
+    windows = []
+    for folder in args.drc:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not paths:
+            sys.exit(f"drc_coverage: no window*.gds in {folder}")
+        windows += [window_box(path) for path in paths]
+        print(f"drc_coverage: {folder}: {len(paths)} windows")
+
+    def inside(x, y):
+        return any(box.left <= x <= box.right and box.bottom <= y <= box.top for box in windows)
+
+    cells_in = sum(1 for x, y in places.values() if inside(x, y))
+    tiles_in = sum(1 for tx, ty in tiles if inside((tx + 0.5) * TILE_UM, (ty + 0.5) * TILE_UM))
+    print(f"drc_coverage: {len(windows)} windows; added cells {len(places)}, {cells_in} inside a window; "
+          f"10 um tiles with added cells {len(tiles)}, {tiles_in} with their centre inside a window")
+
+
+if __name__ == "__main__":
+    main()
