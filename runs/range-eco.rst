@@ -100,8 +100,9 @@ Checks
   a site after the last legalization it stopped with ``range: 1 start cells
   moved``.
 
-Not run: the sign-off command, the scan shift simulation and the gate-level
-testbench on the ECO's netlist, the clock report and the hand-off views.
+These checks ran with the layout stage. The sign-off command, the scan shift
+simulation and the gate-level testbench on the ECO's netlist, and the hand-off
+views, came later and are given below.
 
 Sign-off
 --------
@@ -112,5 +113,158 @@ Sign-off
 and record not applicable). Its figures: setup +25.3 ps at SS, hold +10.0 ps
 at FF, cell area 15,136 um2, power 58.11 mW at the workload, lag excess 132
 cycles, and the frozen check passed with 193 removed cells listed and no start
-cell moved. The release run from a fresh clone, further DRC seeds and the
-count of DRC windows over the new cells were not run yet.
+cell moved.
+
+Size of the patch
+-----------------
+
+From the frozen check of that run, which compares the ECO's final database
+with release 1.1's:
+
+=========================  =======  ============================================
+Figure                     Count    What they are
+=========================  =======  ============================================
+registers added            20       ``u_input_link.range_low_q[9:0]`` and
+                                    ``range_high_q[9:0]``
+cells added                1,521    601 cone cells that repair kept, 900 repair
+                                    cells (buffers, inverters and sized gates),
+                                    the 20 registers
+cells removed              193      the replaced cones, listed in the frozen
+                                    table with that reason
+cells resized              0        start cells keep their masters
+cells moved                0        the goal of the configuration
+nets rerouted              3,480    every net whose wires differ from release
+                                    1.1's, among them the nets of the removed
+                                    cones' fan-in and fan-out
+=========================  =======  ============================================
+
+The layout stage's own log counts 1,902 nets routed again after the first
+repair and 2 after the second; the frozen check also counts the nets that
+were cut or joined when the cones were replaced.
+
+Worst paths through the new logic
+---------------------------------
+
+From the timing reports of the same sign-off run (extracted parasitics,
+functional mode). Each line is one of the five worst end points that the
+report lists, with the count of the ECO's added cells on its path:
+
+=====  ======  ===========================================  ========  =========
+Side   Corner  Path                                         Slack     New cells
+                                                            (ps)      on path
+=====  ======  ===========================================  ========  =========
+setup  SS      ``u_cubic.cubic_residual_q[3]`` to           +25.3     24 of 42
+               ``u_cubic.blk_pixels_q[0]``
+setup  SS      ``u_cubic.cubic_residual_q[15]`` to          +27.6     19 of 37
+               ``u_cubic.blk_pixels_q[10]``
+setup  SS      ``out_ready`` to                             +29.0     0 of 26
+               ``u_output_link.u_ack_fifo.count[0]``
+setup  SS      ``u_cubic.cubic_residual_q[3]`` to           +33.1     23 of 41
+               ``u_cubic.blk_pixels_q[2]``
+hold   FF      ``u_cubic.sum_center_q[0][9]`` to            +10.0     0 of 18
+               ``u_cubic.sum_near_q[1][10]``
+hold   FF      fifth worst end point                        +10.5     0 of 18
+=====  ======  ===========================================  ========  =========
+
+The worst setup path of the whole block runs through the range select: the
+residual register, the residual add, the clamp and the new compare and
+select, into the pixel register, all in one stage as before. None of the
+five worst hold end points at FF lies on the new logic, so every hold path
+through it has at least +10.5 ps in the sign-off's view; the layout stage's
+own report gives +11.6 ps at FF through the new cells on its extraction.
+
+Against release 1.1
+-------------------
+
+Release 1.1's figures are those of its release run; release 1.2's are those
+of the sign-off run above.
+
+===============================  ==================  ==================
+Figure                           Release 1.1         Release 1.2
+===============================  ==================  ==================
+setup, func, SS                  +19.1 ps            +25.3 ps
+hold, func, FF                   +10.1 ps            +10.0 ps
+hold, func, SS                   +26.8 ps            +24.9 ps
+setup, func, FF                  +150.9 ps           +137.8 ps
+cells in the layout              92,251              93,579
+cell area                        15,009 um2          15,136 um2
+SLVT share                       12.3%               13.3%
+wire length                      1.084 m             1.098 m
+power at the workload            57.91 mW            58.11 mW
+lag excess                       132 cycles          132 cycles
+input cycles per pixel           8.0                 8.0
+scan chains                      1,276 to 1,277      1,277 to 1,278
+mutants caught, all and control  90%, 95%            93.3%, 95%
+===============================  ==================  ==================
+
+Release 1.1's worst setup path at SS, from ``out_ready`` to
+``u_output_link.u_ack_fifo.count[0]`` (+19.1 ps), has +29.0 ps in release
+1.2 with the same cells and wires. The stage hung ``range_low_q[9]``, 41 um
+away, on that register's clock leaf ``clkbuf_leaf_83_clk`` (a BUFx4), whose
+load at SS rose from 9.3 to 16.3 fF: the leaf's slew went from 36 to 58 ps
+and the clock reached the register at 995.4 ps instead of 986.1 ps. With
+the setup time 2.3 ps shorter at the slower slew and the input budget 1.7 ps
+later, the slack rose by 9.9 ps. The gain is a side effect of the new flop's wire, not a repair. The
+same late leaf raises the functional port-register skew at SS from 16.3 to
+24.6 ps (``u_output_link.u_blk_fifo.count[0]``, 24.6 ps above the mean), and
+the worst clock slew at TT rose from 36.4 to 47.1 ps at
+``range_low_q[5]``, which stage placement moved 8.6 um from where the
+placer put it and which hangs on ``clkbuf_leaf_110_clk``.
+
+===============================  ==================  ==================
+Figure                           Release 1.1         Release 1.2
+===============================  ==================  ==================
+port-register skew, func, SS     16.3 ps             24.6 ps
+clock slew at TT, worst pin      36.4 ps             47.1 ps
+===============================  ==================  ==================
+
+DRC windows over the new cells
+------------------------------
+
+The drc check runs the kit's deck on a sample of the die's 884 windows (a
+grid of 34 by 26 windows of 9.74 by 9.83 um). ``scripts/drc_coverage.py``
+reads the windows' clipped GDS of a drc run, puts each on that grid by its
+centre, and counts the grid windows that hold an added cell (by the cell's
+centre in the final DEF) and were checked::
+
+    $PYTHON_EXE scripts/drc_coverage.py --def build/sru_range/final.def \
+        --added build/sru_range/added_cells.txt \
+        --lef-dir $FLOW_HOME/platforms/asap7/lef --drc FOLDER [--drc FOLDER ...]
+
+It stops with an error on a folder without window GDS (seen once on an empty
+folder). The new cells lie in 40 grid windows.
+
+==========================  ========  ===============  =======================
+Sample                      Windows   Grid windows     Added cells inside a
+                                      with new cells   checked window
+                                      checked
+==========================  ========  ===============  =======================
+default (record run)        177       19 of 40         885 of 1,521
+==========================  ========  ===============  =======================
+
+Weaknesses
+----------
+
+* The layout stage's own extraction leaves +12.1 ps of SS setup on the
+  residual-add paths; the sign-off's extraction gives +25.3 ps. Both meet
+  the target, but a later change in that stage has little room.
+* The range registers sit about 50 um east of the width register, between
+  the configuration word registers and the cubic's pixel registers that read
+  them, where incremental placement put them. They belong to the input link
+  in the RTL only.
+* Three of the 20 new flops lengthen their chain's scan link by 91, 117 and
+  191 um (Manhattan distance, ``range_low_q[0]``, ``[5]`` and ``[2]``),
+  because a new flop goes between two flops of a chain that are near its
+  clock leaf but not near the flop itself. Scan shift timing has more than
+  3.8 ns of setup slack, so the cost is wire and power in shift mode.
+* The new flops were clocked from a leaf near their place, which can still be
+  tens of microns away: the port-register skew at SS rose from 16.3 to
+  24.6 ps (30 ps limit) and the worst clock slew at TT from 36.4 to 47.1 ps
+  (60 ps limit), both at clock pins of leaves that took a new flop. A leaf
+  choice that weighed the wire to the flop would keep these nearer release
+  1.1's.
+* The regenerated cases in ``build/sru_range/src/tests/cases`` keep release
+  1.1's README of that folder, which does not name the range registers.
+* No test programs low equal to high or high at 0. The compare and select
+  are the same for those values, and the low > high frames check the case
+  where one limit decides every pixel.

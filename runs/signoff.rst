@@ -258,3 +258,53 @@ share (12.3% of 92,251 cells). Mutant 14 survived here too, where release
 1.0's run had proved it equivalent. The DRC deck sampled its default 177
 windows, the SRAMs are black boxes, and LVS traced metal only.
 
+
+Record run 1.2 (output range ECO)
+---------------------------------
+
+The ECO's layout (``make range-final`` at commit 3e2c606, ``runs/range-eco.rst``)
+was signed off with its own configuration in the working checkout to add its
+rows to ``runs/signoff.csv``::
+
+    signoff run signoff/sru_range.toml --out build/signoff/sru_range -j 6 --record
+
+It ended in SIGNOFF PASS, 30 passed; antenna (no rules in the kit), levels
+(no hardened block inside), faults (none listed) and record (written by this
+run) not applicable. It wrote 16 rows under ``sru_range``. Against release
+1.1's record run:
+
+=====================  ===========  ===========
+Figure                 Release 1.1  Release 1.2
+=====================  ===========  ===========
+Cells in synthesis     85,733       86,108
+Cell area (um2)        15,009.1     15,135.9
+Setup slack, SS (ns)   0.019087     0.025252
+Hold slack, FF (ns)    0.010058     0.01004
+Power (mW)             57.9056      58.1063
+Wire length (um)       1,084,010    1,098,240
+=====================  ===========  ===========
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+           ports, pins, pin_order, outline, placement: 0 changes
+           listed: 0 frozen.except names that match no change
+   PASS  goals        6 of 6 items passed
+           cells_moved : 0 (at most 0)
+   PASS  mutants      2 of 2 items passed
+           all : 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+           control : 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   PASS  clocks       10 of 10 items passed
+           port_skew/func/SS/clk : 0.024584 ns (at most 0.0357)
+           slew/func/TT : 47.111 ps (at most 60), u_input_link.range_low_q[5]$_DFFE_PP_/CLK
+   PASS  rebuilt      3 of 3 items passed
+   SIGNOFF PASS sru_range: 30 passed
+
+The frozen check counted 1,521 cells added, 193 removed, 0 resized, 0 moved
+and 3,480 nets rerouted. The worst SS setup path runs through the new range
+select (``u_cubic.cubic_residual_q[3]`` to ``u_cubic.blk_pixels_q[0]``) and
+the worst FF hold path is the same scan link in the cubic as in release 1.1.
+Mutants 7, 27 and 93 of the draw survived and 6, 14 and 101 were proved
+equivalent; none of them lies in the new logic (``tb/README.rst``). Mutant
+14's proof finished within the check's limit in this run. The DRC deck sampled its default 177 windows, the SRAMs
+are black boxes, and LVS traced metal only.

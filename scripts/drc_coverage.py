@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Counts the cells that an ECO added, and the 10 um tiles that hold them, inside the windows that the DRC deck checked."""
 import argparse
+import collections
 import glob
 import os
 import re
@@ -38,12 +39,16 @@ def window_box(path):
 def added_places(def_path, added_path, lef_sizes):
     names = {line.strip() for line in open(added_path) if line.strip()}
     units = None
+    die = None
     places = {}
     in_components = False
     pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     for line in open(def_path):
         if units is None and line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
+        if die is None and line.startswith("DIEAREA"):
+            numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+            die = (numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
         if line.startswith("COMPONENTS"):
             in_components = True
             continue
@@ -58,7 +63,9 @@ def added_places(def_path, added_path, lef_sizes):
     missing = names - places.keys()
     if missing:
         sys.exit(f"drc_coverage: {len(missing)} added cells not placed in {def_path}, e.g. {sorted(missing)[0]}")
-    return places
+    if die is None:
+        sys.exit(f"drc_coverage: no DIEAREA in {def_path}")
+    return places, die
 
 
 def lef_sizes(lef_dir):
@@ -82,7 +89,7 @@ def main():
     parser.add_argument("--drc", action="append", required=True, help="folder of a drc run with its window*.gds")
     args = parser.parse_args()
 
-    places = added_places(args.def_path, args.added, lef_sizes(args.lef_dir))
+    places, die = added_places(args.def_path, args.added, lef_sizes(args.lef_dir))
     tiles = {(int(x // TILE_UM), int(y // TILE_UM)) for x, y in places.values()}
 
     windows = []
@@ -100,6 +107,31 @@ def main():
     tiles_in = sum(1 for tx, ty in tiles if inside((tx + 0.5) * TILE_UM, (ty + 0.5) * TILE_UM))
     print(f"drc_coverage: {len(windows)} windows; added cells {len(places)}, {cells_in} inside a window; "
           f"10 um tiles with added cells {len(tiles)}, {tiles_in} with their centre inside a window")
+
+    # The deck's own windows divide the die into a grid, and each clipped window reaches about 0.6 um past
+    # its grid place on every side. The pitch is the most common step between the windows' left (bottom)
+    # edges, and each window is put on the grid by its centre.
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    def pitch(edges, name):
+        edges = sorted(edges)
+        steps = collections.Counter(round(b - a, 1) for a, b in zip(edges, edges[1:]) if b - a > 2.0)
+        if not steps:
+            sys.exit(f"drc_coverage: too few windows to find the grid's {name} pitch")
+        return steps.most_common(1)[0][0]
+
+    columns = round(die_width / pitch([box.left for box in windows], "x"))
+    rows = round(die_height / pitch([box.bottom for box in windows], "y"))
+    pitch_x, pitch_y = die_width / columns, die_height / rows
+
+    def grid(x, y):
+        return (min(columns - 1, int((x - die[0]) // pitch_x)), min(rows - 1, int((y - die[1]) // pitch_y)))
+
+    checked = {grid(box.center().x, box.center().y) for box in windows}
+    holding = {grid(x, y) for x, y in places.values()}
+    print(f"drc_coverage: deck grid {columns} by {rows} windows of {pitch_x:.2f} by {pitch_y:.2f} um; "
+          f"{len(checked)} grid windows checked; {len(holding)} grid windows hold added cells, "
+          f"{len(holding & checked)} of them checked")
 
 
 if __name__ == "__main__":
