@@ -115,6 +115,16 @@ at FF, cell area 15,136 um2, power 58.11 mW at the workload, lag excess 132
 cycles, and the frozen check passed with 193 removed cells listed and no start
 cell moved.
 
+The release run (``runs/signoff.rst``, release run 1.2) rebuilt release
+1.1's layout and the ECO from a fresh clone of commit ce8e44c with an empty
+build folder. Its ECO gave the same final DEF, netlist, scan chain table,
+abstract and SS model as this layout, byte for byte, and a GDS that differs
+only in the dates of its library and structure headers. Its sign-off of
+the ECO's configuration ended in SIGNOFF PASS with the release bars (31
+passed, among them the record check against this run's rows; setup, hold,
+power and the frozen counts came out equal),
+and the project's own checks on the ECO's layout passed.
+
 Size of the patch
 -----------------
 
@@ -221,18 +231,32 @@ clock slew at TT, worst pin      36.4 ps             47.1 ps
 DRC windows over the new cells
 ------------------------------
 
-The drc check runs the kit's deck on a sample of the die's 884 windows (a
-grid of 34 by 26 windows of 9.74 by 9.83 um). ``scripts/drc_coverage.py``
-reads the windows' clipped GDS of a drc run, puts each on that grid by its
-centre, and counts the grid windows that hold an added cell (by the cell's
-centre in the final DEF) and were checked::
+The drc check runs the kit's deck on a sample of 177 of the die's 884
+windows (a grid of 34 by 26 windows of 9.74 by 9.83 um), and ``--seed``
+draws another sample. Besides the default sample of the record run, four
+seeds ran on the ECO's GDS (commit 3e2c606's layout, the same as the
+release run's), each in a run of its own at two jobs::
+
+    signoff run signoff/sru_range.toml --only drc --seed N --out build/signoff/rdrc-sN -j 2
+
+Each passed its three items (the GDS holds every cell, wire, via and pin of
+the database; 258 rules ran with no marker in a judged rule) in 3,257 to
+3,362 s, with 112,702 to 114,374 markers in the 12 rules that stock blocks
+break too, which are not judged.
+
+``scripts/drc_coverage.py`` reads the clipped window GDS of one or more drc
+runs, puts each window on the deck's grid by its centre (it finds 34 by 26
+from the centres and stops when no count is clearly best or there are fewer
+than 20 windows), and counts the grid windows that hold an added cell (by
+the cell's centre in the final DEF; ``make range-image`` writes the list of
+added cells) and were checked::
 
     $PYTHON_EXE scripts/drc_coverage.py --def build/sru_range/final.def \
         --added build/sru_range/added_cells.txt \
         --lef-dir $FLOW_HOME/platforms/asap7/lef --drc FOLDER [--drc FOLDER ...]
 
-It stops with an error on a folder without window GDS (seen once on an empty
-folder). The new cells lie in 40 grid windows.
+It was seen to stop on an empty folder and on a folder of one window. The
+new cells lie in 40 grid windows.
 
 ==========================  ========  ===============  =======================
 Sample                      Windows   Grid windows     Added cells inside a
@@ -240,7 +264,26 @@ Sample                      Windows   Grid windows     Added cells inside a
                                       checked
 ==========================  ========  ===============  =======================
 default (record run)        177       19 of 40         885 of 1,521
+seed 2                      177       24 of 40         1,263
+seed 3                      177       21 of 40         897
+seed 4                      177       25 of 40         1,260
+seed 5                      177       25 of 40         1,181
+all five                    367       37 of 40         1,500 of 1,521
+                            distinct
 ==========================  ========  ===============  =======================
+
+The five samples ran the deck on 367 of the 884 grid windows (42% of the
+die). Three grid windows that hold new cells were not in any sample, and
+their 39 added cells were checked by the router alone (no marker in its
+last detailed route):
+
+* (14, 12), 136.34 to 146.08 um by 118.02 to 127.85 um, 29 added cells
+* (15, 11), 146.08 to 155.82 um by 108.18 to 118.02 um, 4 added cells
+* (18, 11), 175.30 to 185.04 um by 108.18 to 118.02 um, 6 added cells
+
+The count of added cells inside a window takes the window's clipped GDS,
+which reaches about 0.6 um past its grid place, so a cell near a border can
+count for a window whose grid place it is not in.
 
 Weaknesses
 ----------

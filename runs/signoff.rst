@@ -308,3 +308,55 @@ Mutants 7, 27 and 93 of the draw survived and 6, 14 and 101 were proved
 equivalent; none of them lies in the new logic (``tb/README.rst``). Mutant
 14's proof finished within the check's limit in this run. The DRC deck sampled its default 177 windows, the SRAMs
 are black boxes, and LVS traced metal only.
+
+Release run 1.2 (clean checkout)
+--------------------------------
+
+The release run of 1.2 was made from a fresh clone of commit ce8e44c with
+an empty build folder, as one command. It rebuilt release 1.1's synthesis,
+layout and views, then the ECO (patched sources and cases, resynthesis,
+cone comparison, the range stage, GDS and release 1.2's views), ran the
+sign-off command on both configurations with the release bars, and then
+the project's own checks on both layouts::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+    make signoff rc 0 after 7789 s
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 193 changes
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_range: 31 passed; not applicable: antenna, levels, faults
+
+Both reports have the release flag set and nothing left unrun. Their record
+checks held each run's figures to the rows of ``runs/signoff.csv``, and all
+matched: release 1.1's layout gave setup 0.019087 ns, hold 0.010058 ns and
+57.906 mW as in record run 1.1, and the ECO's layout setup 0.025252 ns,
+hold 0.01004 ns and 58.106 mW as in record run 1.2, with 1,521 cells added,
+193 removed, 0 resized, 0 moved and 3,480 nets rerouted. In both runs
+mutants 7, 27 and 93 survived and 6, 14 and 101 were proved equivalent
+(93.3% all, 95% control), so mutant 14's proof finished within the check's
+limit in both.
+
+The project's own checks then passed on release 1.1's layout (``SCAN PASS``
+through 16 chains of 1,276 to 1,277 flops, the four-state reset runs, the
+floorplan check with 18 passed, slices after placement and after the ECO
+with 5,912 registers and 0 faults, SLVT 12.3% of 92,251 cells) and on the
+ECO's layout (``SCAN PASS`` through 16 chains of 1,277 to 1,278 flops over
+2,572 shifts, the four-state reset runs on the patched sources, floorplan
+18 passed, slices after the range stage's placement and on its final layout
+with 5,912 registers and 0 faults, SLVT 13.3% of 93,579 cells). The DRC deck
+sampled its default 177 windows in both runs (``range-eco.rst`` gives the
+further seeds on the ECO's GDS), the SRAMs are black boxes, and LVS traced
+metal only.

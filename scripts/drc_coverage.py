@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Counts the cells that an ECO added, and the 10 um tiles that hold them, inside the windows that the DRC deck checked."""
 import argparse
-import collections
 import glob
 import os
 import re
@@ -109,19 +108,26 @@ def main():
           f"10 um tiles with added cells {len(tiles)}, {tiles_in} with their centre inside a window")
 
     # The deck's own windows divide the die into a grid, and each clipped window reaches about 0.6 um past
-    # its grid place on every side. The pitch is the most common step between the windows' left (bottom)
-    # edges, and each window is put on the grid by its centre.
+    # its grid place on every side, so its centre stays at the centre of its place. The count of windows
+    # along each side is the one whose grid puts the centres nearest the middle of their places; a count
+    # that is not clearly better than the next stops the script.
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
-    def pitch(edges, name):
-        edges = sorted(edges)
-        steps = collections.Counter(round(b - a, 1) for a, b in zip(edges, edges[1:]) if b - a > 2.0)
-        if not steps:
-            sys.exit(f"drc_coverage: too few windows to find the grid's {name} pitch")
-        return steps.most_common(1)[0][0]
+    def count(centres, size, name):
+        scores = []
+        for n in range(max(1, round(size / 20)), round(size / 4) + 1):
+            pitch = size / n
+            offsets = [(c / pitch - 0.5) % 1.0 for c in centres]
+            scores.append((sum(min(o, 1.0 - o) ** 2 for o in offsets) / len(offsets), n))
+        scores.sort()
+        if scores[0][0] > 0.01 or scores[1][0] < 10 * scores[0][0]:
+            sys.exit(f"drc_coverage: no clear grid along {name}: {scores[:3]}")
+        return scores[0][1]
 
-    columns = round(die_width / pitch([box.left for box in windows], "x"))
-    rows = round(die_height / pitch([box.bottom for box in windows], "y"))
+    if len(windows) < 20:
+        sys.exit(f"drc_coverage: {len(windows)} windows are too few to find the deck's grid")
+    columns = count([box.center().x - die[0] for box in windows], die_width, "x")
+    rows = count([box.center().y - die[1] for box in windows], die_height, "y")
     pitch_x, pitch_y = die_width / columns, die_height / rows
 
     def grid(x, y):
@@ -132,6 +138,11 @@ def main():
     print(f"drc_coverage: deck grid {columns} by {rows} windows of {pitch_x:.2f} by {pitch_y:.2f} um; "
           f"{len(checked)} grid windows checked; {len(holding)} grid windows hold added cells, "
           f"{len(holding & checked)} of them checked")
+    for column, row in sorted(holding - checked):
+        x, y = die[0] + column * pitch_x, die[1] + row * pitch_y
+        cells = sum(1 for px, py in places.values() if grid(px, py) == (column, row))
+        print(f"drc_coverage: not checked: grid window ({column}, {row}) at ({x:.2f}, {y:.2f}) to "
+              f"({x + pitch_x:.2f}, {y + pitch_y:.2f}) um, {cells} added cells")
 
 
 if __name__ == "__main__":
