@@ -79,7 +79,9 @@ routed-4 and 1,373 in routed-16. Routed-16 is the layout of release 1.1.
 The range rows are the output-range ECO of release 1.2 on the layout of
 routed-16, with the flow's own slacks after the ECO's last repair and the
 area of its final netlist. Range-14 is the ECO that ``make range-final``
-builds, and its record is ``range-eco.rst``.
+builds, and its record is ``range-eco.rst``. The release run of 1.2, from a
+fresh clone of commit ce8e44c, built range-14 again with the same final DEF
+and netlist (``signoff.rst``, release run 1.2).
 
 ``final.png`` is the layout picture of range-14, made by ``flow/image.tcl``
 from the final DEF, and ``range_eco.png`` the ECO's region with its added
