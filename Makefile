@@ -253,8 +253,9 @@ $(FINAL_NETLIST): $(FINAL) flow/write_netlist.tcl
 
 .PHONY: equivalence routed-checks test scan-sim reset-xcheck signoff
 EQUIV_DESIGN ?= design.json
+EQUIV_STAGES ?= $(BUILD)/synth/stages
 equivalence: $(FINAL_NETLIST)
-	STAGES_DIR=$(BUILD)/synth/stages DESIGN_JSON=$(EQUIV_DESIGN) THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
+	STAGES_DIR=$(EQUIV_STAGES) DESIGN_JSON=$(EQUIV_DESIGN) THREADS=$(THREADS) $(EQUIV_RUN) $(FINAL_NETLIST) $(BUILD)/equivalence
 
 # Vt mix of the final netlist
 vt-share: $(FINAL_NETLIST)
@@ -266,17 +267,19 @@ sources: signoff/$(TOP).sources.toml
 signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --output $@
 
-# The whole sign-off: the command on release 1.1's routed layout and on the ECO's, then the project's
-# own checks of what it does not measure on both. Every part runs, and the target fails if any part
-# failed.
+# The whole sign-off: the command on the routed layouts of releases 1.1, 1.2 and 1.3, then the
+# project's own checks of what it does not measure on each. Every part runs, and the target fails
+# if any part failed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
 	$(MAKE) --no-print-directory range-handoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory spare-handoff THREADS=$(THREADS) || status=1; \
 	signoff run signoff/$(TOP).toml -D layout=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_range.toml -D base=$(BUILD) --out build/signoff/$(TOP)_range -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks; do \
+	signoff run signoff/$(TOP)_spare.toml -D base=$(RANGE) --out build/signoff/$(TOP)_spare -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks spare-checks spare-faults; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -377,9 +380,9 @@ range-image: range-final flow/range_image.tcl flow/image.tcl
 	DEF=$(RANGE)/final.def IMAGE=$(RANGE)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(RANGE)/image.log 2>&1 || { tail -n 20 $(RANGE)/image.log; exit 1; }
 
-# release 1.2's views, which are the hand-off
+# release 1.2's views
 range-views-refresh: range-handoff
-	$(RANGE_MAKE) views-refresh VIEWS_DIR=views
+	$(RANGE_MAKE) views-refresh VIEWS_DIR=views/release-1.2
 
 range-routed-checks: range-final
 	$(RANGE_MAKE) routed-checks ROUTED_DRC=$(RANGE)/range_drc.rpt
@@ -394,3 +397,96 @@ range-checks: range-final
 	mkdir -p "$(RANGE)/xcheck/test=reset,seed=1,cases=tests" "$(RANGE)/xcheck/test=flat,cases=tests"
 	SRU_XSIM="$(XSIM_RUN)" SRU_XCHECK_LOGS=$(CURDIR)/$(RANGE)/xcheck bash $(RANGE_SRC)/tb/reset_xcheck.sh \
 	  "+test=reset +seed=1 +cases=tests/cases" "+test=flat +cases=tests/cases"
+
+# Release 1.3 adds spare cells to release 1.2's final database as a base-layer change. The spare
+# stage reads the clock leaves of that database at FF and TT, plans the grid, the cluster places,
+# the spare flops' leaves and chain places, and then places, ties, stitches, repairs hold with added
+# buffers only and routes the changed nets.
+SPARE          := build/$(TOP)_spare
+SPARE_BASE     ?= $(RANGE)
+SPARE_PREVIOUS ?= $(BUILD)
+SPARE_MAKE      = $(MAKE) --no-print-directory BUILD=$(SPARE) SPARE_BASE=$(RANGE) SPARE_PREVIOUS=$(BUILD) \
+  LAST_ECO=$(SPARE)/spare.odb EQUIV_DESIGN=eco/design.json EQUIV_STAGES=$(RANGE)/synth/stages THREADS=$(THREADS)
+SPARE_INPUTS   := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/spare_leaves.tcl flow/spare.tcl flow/report.tcl \
+  scripts/spare_plan.py $(SDC_FUNC)
+SPARE_CHECK     = $(PYTHON) scripts/check_spares.py --chains $(SPARE)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef
+SPARE_FAULTS   := $(SPARE)/spare_faults
+
+.PHONY: spare spare-final spare-handoff spare-checks spare-faults spare-equivalence spare-routed-checks spare-views-refresh \
+  spare-frozen spare-image
+
+$(BUILD)/spare.sum: FORCE
+	$(call stamp,$(SPARE_BASE)/final.odb $(SPARE_BASE)/final.def $(SPARE_BASE)/scan_chains.txt $(SPARE_BASE)/final_slices.txt \
+	  $(SPARE_PREVIOUS)/final.def $(SPARE_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/spare.odb: $(BUILD)/spare.sum
+	for corner in ff tt; do \
+	  CORNERS=$$corner CLOCK_TREE_BUILT=1 STAGE_INPUT=$(SPARE_BASE)/final.odb LEAVES_OUTPUT=$(BUILD)/spare_leaves_$$corner.txt \
+	    $(PNR_RUN) flow/spare_leaves.tcl > $(BUILD)/spare_leaves_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/spare_leaves_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/spare_plan.py --def $(SPARE_BASE)/final.def --previous-def $(SPARE_PREVIOUS)/final.def \
+	  --leaves $(BUILD)/spare_leaves_ff.txt --slews $(BUILD)/spare_leaves_tt.txt --chains $(SPARE_BASE)/scan_chains.txt \
+	  --slices $(SPARE_BASE)/final_slices.txt --lef-dir $(PLATFORM_DIR)/lef --plan $(BUILD)/spare_plan.tcl --list $(BUILD)/spares.txt \
+	  > $(BUILD)/spare_plan.log 2>&1 || { tail -n 20 $(BUILD)/spare_plan.log; exit 1; }
+	grep -v '^spare_plan: \(cluster\|flop\) ' $(BUILD)/spare_plan.log
+	STAGE=spare STAGE_INPUT=$(SPARE_BASE)/final.odb STAGE_SCRIPTS=flow/spare.tcl STAGE_REPORTS=flow/report.tcl \
+	  PARASITICS=extracted CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/spare.log 2>&1 || { tail -n 20 $(BUILD)/spare.log; exit 1; }
+	grep -h '^spare:\|^timing:' $(BUILD)/spare.log | grep -v '^spare: spare_\|^spare: leaf'
+
+spare: range-final
+	$(RANGE_MAKE) final-checks
+	$(SPARE_MAKE) $(SPARE)/spare.odb
+
+spare-final: spare
+	$(SPARE_MAKE) gds
+
+spare-handoff: spare-final
+	$(SPARE_MAKE) handoff
+	cp $(SPARE)/spares.txt $(SPARE)/handoff/$(TOP)_spares.txt
+
+spare-equivalence: spare-final
+	$(SPARE_MAKE) equivalence
+
+spare-routed-checks: spare-final
+	$(SPARE_MAKE) routed-checks ROUTED_DRC=$(SPARE)/spare_drc.rpt
+
+# release 1.3's views and spare list, which are the hand-off
+spare-views-refresh: spare-handoff
+	$(SPARE_MAKE) views-refresh VIEWS_DIR=views
+	cp $(SPARE)/spares.txt views/$(TOP)_spares.txt
+
+# the spare check, and the project's own checks on the spare layout: slices on the stage's placement
+# and on the final layout, Vt share and scan shift through every chain
+spare-checks: spare-final
+	$(SPARE_CHECK) --def $(SPARE)/final.def --spares $(SPARE)/spares.txt
+	$(PYTHON) scripts/check_slices.py --def $(SPARE)/spare.def --lef-dir $(PLATFORM_DIR)/lef
+	$(SPARE_MAKE) final-checks vt-share scan-sim
+
+# the spare check refuses a spare input on a working net and a spare flop under an SRAM gate
+define spare_refused
+	if $(SPARE_CHECK) --def $(SPARE_FAULTS)/$(1).def --spares $(SPARE_FAULTS)/$(1).txt > $(SPARE_FAULTS)/$(1).log 2>&1; \
+	  then echo "spare-faults: the check passed $(1)"; exit 1; fi
+	grep -m 2 '^FAIL.*$(2)' $(SPARE_FAULTS)/$(1).log
+endef
+spare-faults: spare-final
+	rm -rf $(SPARE_FAULTS)
+	$(PYTHON) scripts/spare_faults.py --def $(SPARE)/final.def --spares $(SPARE)/spares.txt --lef-dir $(PLATFORM_DIR)/lef \
+	  --work $(SPARE_FAULTS)
+	$(call spare_refused,working_net,input .* driven by)
+	$(call spare_refused,sram_gate,SRAM clock gate)
+
+# the frozen table of the spare configuration, with the spare cells, the relinked scan inputs and
+# the repair buffers excepted by name
+spare-frozen: spare
+	$(PYTHON) scripts/frozen_table.py --spares $(SPARE)/spares.txt --relinked $(SPARE)/spare_plan.tcl \
+	  --added $(SPARE)/spare_repair.txt --start '$$base/final.def' --output signoff/$(TOP)_spare.frozen.toml
+
+# the layout with the spare clusters marked
+spare-image: spare-final flow/range_image.tcl flow/image.tcl
+	awk 'NR > 2 { print $$5 }' $(SPARE)/spares.txt > $(SPARE)/spare_cells.txt
+	DEF=$(SPARE)/final.def ADDED=$(SPARE)/spare_cells.txt IMAGE=$(SPARE)/spare.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) -exit flow/range_image.tcl > $(SPARE)/spare_image.log 2>&1 || { tail -n 20 $(SPARE)/spare_image.log; exit 1; }
+	grep '^range_image:' $(SPARE)/spare_image.log
+	DEF=$(SPARE)/final.def IMAGE=$(SPARE)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(SPARE)/image.log 2>&1 || { tail -n 20 $(SPARE)/image.log; exit 1; }

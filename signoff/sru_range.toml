@@ -17,13 +17,13 @@ max = 0
 
 # release 1.2's hand-off abstract and models, equal to those that make range-handoff builds
 [[rebuilt]]
-committed = "views/sru.lef"
+committed = "views/release-1.2/sru.lef"
 built = "$layout/handoff/sru.lef"
 
 [[rebuilt]]
-committed = "views/sru_ss.lib"
+committed = "views/release-1.2/sru_ss.lib"
 built = "$layout/handoff/sru_ss.lib"
 
 [[rebuilt]]
-committed = "views/sru_ff.lib"
+committed = "views/release-1.2/sru_ff.lib"
 built = "$layout/handoff/sru_ff.lib"
