@@ -191,3 +191,91 @@ the design as built at release 1.1. It gave these rows.
      - The slack check of the ECO's sign-off configuration at FF, and the
        worst new paths in the ECO's run record
 
+
+Release 1.3
+-----------
+
+The plan for the spare cells, added as a base-layer change on release 1.2's
+routed database, had a review of its own against the statement of work and
+the design as built at release 1.2. It gave these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop on a leaf of the feature store's column gate, linked
+       after a flop on layer 2's lane gate, captures about 15 ps late, the
+       case that failed 711 scan inputs at release 1.0. A spare on an SRAM
+       gate launches 20 to 50 ps early and leaves about -30 to -60 ps on its
+       outgoing link. The stage had no hold repair.
+     - Critical
+     - A spare flop joins a chain only where the released order's clock
+       rule holds and never hangs on an SRAM or configuration gate. The
+       stage repairs hold to 10 ps on every relinked scan input and every
+       loaded leaf, with added buffers only.
+     - FF hold in both modes from the slack check of the spare
+       configuration's sign-off, the stage's before-and-after hold report
+       (``spare:`` lines of the stage log, in the spare run record), and
+       the scan shift simulation through every chain of the spare layout's
+       netlist (``make spare-checks``)
+   * - S2
+     - Added leaf loads use up skew, slew and hold margins that nothing may
+       rebalance. ``u_output_link.u_blk_fifo.count[0]`` on
+       ``clkbuf_leaf_83_clk`` stands 24.6 ps above the mean, and at about
+       1.3 ps per fF a spare with more than about 23 um of clock wire there
+       passes 30 ps. Leaves 83 and 110 already carry a release 1.2 flop, and
+       the worst FF hold path (+10.0 ps) drops under the margin if its
+       capture leaf takes a spare.
+     - Major
+     - No spare flop on a leaf that drives a port register, took a release
+       1.2 flop, carries a path under 13 ps of FF hold or has over 50 ps of
+       TT slew. Clock wire within 10 um, one spare flop a leaf. The stage
+       reports skew, slew and hold.
+     - Port-register skew and TT clock slew from the project's clock script
+       on the spare layout (``final_clock.rpt`` of the spare build) against
+       release 1.2's, and the sign-off's FF hold
+   * - S3
+     - A flag flop for the output link hung on the output layer's gate gets
+       no edge in horizontal blanking while the FIFO still pops, and repeats
+       the previous flag; moving its clock is a clock-tree change. An M1 wire
+       between two V1 cuts breaks the V0 width rule.
+     - Major
+     - A spare flop takes the clock of the unit that its cluster serves
+       (ungated in the link and configuration regions, the layer's register
+       gate in a layer), never an SRAM or configuration gate, and the spare
+       list records each flop's leaf and gate. The integration notes give M2
+       to M7 for a metal-only change.
+     - The spare check (``make spare-checks``), which holds each flop's
+       leaf and gate against its region's kind, and the integration notes
+       (Spare cells, Metal-only change)
+   * - S4
+     - The spare check as first written fails on the stage's own output:
+       every spare flop has scan enable, scan input and clock connected and
+       its QN on the next scan input, and every TIELO drives about 30
+       inputs.
+     - Major
+     - The check is written per kind of cell: logic cells tied and
+       unloaded, flops with D on the TIELO, scan enable on ``scan_en``, scan
+       input and QN on their chain and no other load, clock on a recorded
+       leaf, and tie cells loading only their own cluster.
+     - The spare check passing on the spare layout, and ``make
+       spare-faults``, in which it fails on a copy with a spare input moved
+       to a working net and on a copy with a spare flop under an SRAM gate
+   * - S5
+     - 11 columns by 3 rows in the band, 6 channel clusters and 6 link
+       clusters give 45 before any clock gate is counted, while the RTL has
+       47 clock gates. One cluster per 84 um channel leaves part of the
+       write packing more than 30 um away, and the SRAM-row gaps with the
+       luma SRAMs' gates have none.
+     - Minor
+     - The grid is derived from every standard-cell region (band, channels
+       along their length, gaps between SRAMs and row-end strips) with a
+       cluster at each group of clock gates that has none within 15 um.
+     - The spare check's largest distance from a logic cell to its nearest
+       cluster, against 30 um

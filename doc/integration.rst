@@ -430,3 +430,99 @@ record of the IR drop gives the analysis of release 1.0.
 ``scripts/power_sources.py`` writes the crossings of a routed DEF into
 ``signoff/sru.sources.toml``, which the sign-off configuration includes. Its
 options give the M8 plan, and its defaults are the plan above.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a late fix can be
+made in metal alone once the SoC's base layers have been taped out. They
+stand in clusters of 18 cells, 19 in the input and output link clusters,
+over every standard-cell region of the block. The specification gives the
+mix, the grid, the ties and the spare flops' clocks (Spare cells). The
+spare flops sit on the scan chains, so release 1.3 has a chain table of its
+own.
+
+Release 1.3's 16 chains hold 20,514 flops, 74 of them spare: chains 4 and
+12 hold 1,283 flops and the others 1,282.
+
+Spare list
+~~~~~~~~~~
+
+The spare list ``sru_spares.txt`` joins the hand-off views of release 1.3.
+It starts with a comment line that says that it is generated, then a title
+line, and then one line for each spare cell, with the fields separated by
+spaces. Lines that start with ``#`` are comments. Instance and net names are
+written without the backslashes of DEF.
+
+::
+
+   cluster region x_um y_um cell master cell_x_um cell_y_um clock_leaf clock_gate state
+
+==============================  ===============================================
+Column                          Meaning
+==============================  ===============================================
+``cluster``                     Cluster name, ``spare_<column>_<row>``
+``region``                      Unit that the cluster serves: ``u_input_link``,
+                                ``u_output_link``, ``config`` (the stages'
+                                configuration registers), ``u_luma_store``,
+                                ``u_first_layer``, ``gen_layer[1]`` to
+                                ``gen_layer[3]``, ``u_output_layer`` or
+                                ``u_cubic``
+``x_um``, ``y_um``              Grid point of the cluster (um, from the block
+                                origin)
+``cell``                        Instance name,
+                                ``spare_<column>_<row>_<suffix>``
+``master``                      Library cell, for example
+                                ``XOR2xp5_ASAP7_75t_L``
+``cell_x_um``, ``cell_y_um``    Centre of the placed cell (um, from the block
+                                origin)
+``clock_leaf``                  Clock net on the CLK pin of a spare flop, ``-``
+                                for other cells
+``clock_gate``                  Clock gate above that leaf, or ``root`` for the
+                                ungated clock, ``-`` for other cells
+``state``                       ``free``, or ``used`` once a fix has taken the
+                                cell
+==============================  ===============================================
+
+A flop of an input-link cluster, for example, reads as follows.
+
+::
+
+   spare_14_26 u_input_link 135.83 127.84 spare_14_26_flop_0 SDFHx1_ASAP7_75t_L 134.811 127.305 clknet_leaf_57_clk root free
+
+A spare flop whose region's leaves pass farther than 10 um from its
+cluster stands apart, beside its leaf's wire, so its place can lie up to
+about 100 um from the cluster's grid point. The list is committed as
+``views/sru_spares.txt``, which ``make spare-views-refresh`` rebuilds.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A fix to release 1.3 made in metal alone must keep to these rules:
+
+* The base layers and the fill stay as they are. No cell is added, removed,
+  moved or resized, the filler cells keep their places, and every layer of
+  the cells up to M1 is unchanged.
+* Signals are routed on M2 to M7, with V1 cuts onto the cells' pins. No
+  wire is drawn on M1, because a wire on M1 between two V1 cuts breaks the
+  V0 width rule.
+* M8 and M9 are not touched, because they carry the top level's grid. The
+  block's own rails and straps stay as well.
+* An input taken off a tie is joined to the fix's net. Every input that the
+  fix does not use stays tied, on the TIELO or, where the cell's function
+  needs it high, on the cluster's TIEHI.
+* A spare flop used for state keeps its clock leaf and its place in the scan
+  chain, with its D taken off the TIELO and its scan enable and scan input
+  left as they are, so shift still reaches it. A fix that moves it in a chain
+  must hand off a new chain table.
+* Drive and hold delay come from the clusters' buffers and inverters,
+  because no cell may be added.
+* Every cell that a fix uses is set to ``used`` in the spare list, which is
+  handed off again with the fix.
+
+After the change, the block is signed off with a frozen table started from
+release 1.3's database that keeps the base layers (the same cells in the
+same places, fill too) with the ports, pins, pin order and outline, so that
+no cell is added, removed, moved or resized. Timing,
+DRC, LVS and equivalence with the changed RTL are signed off as for any
+release.

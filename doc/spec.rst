@@ -434,6 +434,327 @@ Cells are counted by unit at the first synthesis, and ``LAYERS`` is then set
 within 1 to 3 to come nearest 85,000. SLVT cells may be at most 32% of all
 cells, and LVT is the base library.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to release 1.2's final database, so that a fix
+needed after the SoC's base layers have been taped out can be made in metal
+alone. It is a base-layer change. No cell of release 1.2 is moved, resized
+or removed, the function does not change, and release 1.3's database is
+the base that a later release changes in metal only.
+
+Cluster
+~~~~~~~
+
+The spare cells stand in clusters, and every cluster holds the same cells
+from the LVT library (suffix ``_ASAP7_75t_L``).
+
+==========  ===============  ==================  ==============================
+Cell        Per cluster      Instance suffix     Use in a fix
+==========  ===============  ==================  ==============================
+INVx1       2                ``inv1_0``,         polarity
+                             ``inv1_1``
+INVx3       1                ``inv3_0``          drive
+BUFx2       1                ``buf2_0``          drive, hold delay
+BUFx4       1                ``buf4_0``          drive, hold delay
+NAND2xp5    2                ``nand2_0``,        any logic
+                             ``nand2_1``
+NOR2xp33    2                ``nor2_0``,         any logic
+                             ``nor2_1``
+AND2x2      1                ``and2_0``          enable terms
+OR2x2       1                ``or2_0``           enable terms
+AOI22xp5    1                ``aoi22_0``         2:1 select with an inverter
+OAI22xp5    1                ``oai22_0``         2:1 select with an inverter
+XOR2xp5     1                ``xor2_0``          compare, increment
+XNOR2xp5    1                ``xnor2_0``         compare, increment
+SDFHx1      1, 2 in the      ``flop_0``,         state
+            link clusters    ``flop_1``
+TIELOx1     1                ``tielo``           holds the spare inputs low
+TIEHIx1     1                ``tiehi``           holds an unused input of a
+                                                 used cell high
+Total       18, 19 in the
+            link clusters
+==========  ===============  ==================  ==============================
+
+A cluster is named ``spare_<column>_<row>`` after its grid point, and each
+of its cells ``spare_<column>_<row>_<suffix>``. The sign-off's exceptions
+and the project's scripts find the spare cells by this name.
+
+Sample fixes
+~~~~~~~~~~~~
+
+The mix and the cluster count are sized from three fixes, worked here
+against the RTL of release 1.2 (``rtl/`` with the patch in ``eco/``).
+
+**Compare in the input link.** A configuration word at 0x402 whose value
+equals the high limit already held gets a status of its own. The word
+compared is the one held in the input register (``word_q``, with
+``word_data = word_q[15:0]``), so the fix needs no flop. Holding a new
+10-bit word in a register of its own would take ten spare flops with a load
+select each, the flops of five link clusters, and is beyond what the spares
+are sized for. Each bit of ``word_q[9:0]`` is compared with
+``range_high_q``, and the ten results are reduced to one match. The match is
+qualified by the load select of ``range_high_q`` (``apply`` at 0x402), which
+the netlist holds in both polarities. The match then forces the two status
+bits on their way into ``ack_data_q[29:28]``. The status field has two bits
+and all four codes are in use (interface description, Output beats), so the
+new outcome must share one. The sample gives status 3, which otherwise marks
+only a reserved header, and the host can tell the two apart because it knows
+what it sent. A fifth code would need another bit through the
+acknowledgment queue, whose 30 bits are all used, and that cannot be added
+in metal.
+
+================================  =====  ===================================
+Part                              Cells  Kinds
+================================  =====  ===================================
+Compare, one cell a bit           10     XOR2xp5, XNOR2xp5, AOI22xp5 and
+                                         OAI22xp5
+Reduction and 0x402 load select   10     NAND2xp5, NOR2xp33, AND2x2
+Status bits 29:28 forced to 3     2      OR2x2
+Polarity and drive                2      INVx1, BUFx2
+Total                             24
+================================  =====  ===================================
+
+The compare bits are the limiting kind. A cluster has one XOR2 and one
+XNOR2, and its AOI22 and OAI22 each make one more compare bit where the
+netlist holds both polarities of the two bits (``AOI22(a, ~b, ~a, b)`` and
+``OAI22(a, b, ~a, ~b)`` are both XNOR). That holds for a register bit that
+logic also uses in its true form, which has an inverter after the flop's
+QN. The fix then takes three clusters, which give 12 compare cells, 12 NAND2
+and NOR2, 3 AND2 and 3 OR2. These are the two clusters at the nearest
+input-link grid point and one cluster of a neighbouring point, within 30 um.
+With XOR2 and XNOR2 alone the compare would take five clusters.
+
+**Flag in the output link.** One more flag sits beside ``out_last_q``. It
+loads when the output register loads (``load = out_ready | ~out_valid_q``)
+and is cleared by ``rst_local_n``. A spare flop of the output link's
+cluster holds it, on the ungated clock like the output link's own
+registers. The flop has no enable and no reset, so its D takes
+``rst_local_n & (load ? value : flag)``. The AOI22 selects between the new
+value and the flop's own QN, as ``AOI22(load, ~value, ~load, QN)``, whose
+output is the selected value in its true form.
+
+============================  =====  =============================
+Part                          Cells  Kinds
+============================  =====  =============================
+Flag                          1      SDFHx1
+Load select                   1      AOI22xp5
+Select's other polarity       1      INVx1
+Reset term                    1      AND2x2
+Total                         4
+============================  =====  =============================
+
+A fifth cell (INVx1) is needed where the new value exists only in its true
+form. The fix fits one link cluster, which keeps a second flop. A flag that
+drives a port makes its flop a port register, and the port-register skew
+must then be checked again.
+
+**Term in a layer's clock-gate enable.** The register gate of each
+depthwise-separable layer (``gen_layer[k].u_layer.u_gate``) opens on
+``col_valid | window_busy | depthwise_busy | pointwise_busy |
+~rst_local_n``. A new register stage in the layer, or a register that
+loads in a cycle where none of these is high, needs one more term there.
+The enable net is cut at the gate's ENA pin, and an OR2x2 joins the
+existing enable with the new term, which an AND2x2 forms where it is the
+product of two signals. These 2 cells come from the cluster that stands at
+the gate's group. The gate latches ENA while the clock is low, and its
+clock arrives ahead of its leaves, so the enable path is timed again after
+the change.
+
+==============================  =====  ========  ==========================================
+Fix                             Cells  Clusters  Clusters used
+==============================  =====  ========  ==========================================
+Compare in the input link       24     3         both clusters of the nearest input-link
+                                                 point and one of a neighbouring point (5
+                                                 clusters with XOR2 and XNOR2 alone)
+Flag in the output link         4      1         the nearest output-link cluster
+Term in a layer's gate enable   2      1         the cluster at the gate's group
+==============================  =====  ========  ==========================================
+
+Grid
+~~~~
+
+Every logic cell must have a cluster within 30 um, Manhattan. The grid is
+derived from every standard-cell region of release 1.2's layout, and each
+cluster serves the unit whose cells are nearest its grid point.
+
+The middle band is 83.4 um tall between the SRAM rows (251.37 um of core
+less two rows of 84 um). It takes three rows of clusters 27.8 um apart and
+eleven columns over the core's 326.75 um, 29.7 um apart, so no point of the
+band lies farther than (29.7 + 27.8) / 2 = 28.8 um from a grid point.
+
+Each feature store's channel, about 16 um wide between its facing SRAMs,
+holds the capture, column and packing registers over its whole 84 um
+length. A point on the channel's centre line reaches 30 - 8 = 22 um along
+it either way, so the clusters of a channel stand at most 44 um apart, and
+a channel whose logic fills its 84 um takes two. There are six channels,
+one north and one south for each layer. The gaps between SRAM pairs and the
+strips at the ends of the SRAM rows take clusters along their length in the
+same way where they hold logic.
+
+The RTL has 47 clock gates. Gates within 15 um of each other form a group,
+and a group with no grid point within 15 um gets a cluster of its own at
+its centre, which serves the enable-term fix. Logic that no point reaches
+within 30 um after that gets a point of its own at its farthest cell. The input link with its decoder and the output
+link get a second cluster beside each of their grid points, because their
+fixes take more than one cluster. Link clusters carry the second SDFHx1.
+
+No cluster stands in the monitor keep-out, in an SRAM halo or in a slice
+column's own rows. The spare stage places each cluster in free sites within
+a box of 10 x 5 um around its grid point, or in the nearest such box
+with room. The band's grid point at the keep-out's east edge (middle row,
+x = 224.9 um) keeps its cells in the free sites of its box east of the
+keep-out.
+
+On release 1.2's layout the derivation (``scripts/spare_plan.py``) gives 70
+clusters.
+
+=================================  ========  ==========================================
+Kind                               Clusters  Where
+=================================  ========  ==========================================
+Middle band                        33        11 columns by 3 rows
+Channels                           12        two along each of the six channels
+Gaps between SRAM pairs            6         two along each side of the gap between the
+                                             luma store and layer 1, one in the north gap
+                                             between layers 1 and 2 (logic 17.8 um deep)
+                                             and one in the south gap between layers 2
+                                             and 3 (37.7 um)
+Clock-gate groups                  16        8 at the SRAM gates at the row ends, 8 in
+                                             the band
+Second link clusters               2         beside the input link's and the output
+                                             link's grid points
+Logic out of reach                 1         the two cells of the south gap between
+                                             layers 1 and 2
+Total                              70
+=================================  ========  ==========================================
+
+By region, 17 clusters serve ``gen_layer[1]``, 19 ``gen_layer[2]``, 16
+``gen_layer[3]``, 5 the luma store, 4 the first layer, 3 the cubic, 2 the
+output layer, and 2 each the input and output links. No grid point has the
+configuration registers as its nearest unit. The east end strips and the
+north gap between layers 2 and 3 hold no logic and get no cluster. The 70
+clusters hold 1,264 cells, 1.35% of the block's 93,599 cells without them,
+and 74 spare flops. The largest distance from a logic cell to its nearest
+cluster is 28.6 um, from
+``gen_layer[1].u_layer.u_feature_store.u_fifo.entry[0][58]`` to
+``spare_8_20``, against 30 um.
+
+Ties
+~~~~
+
+Every input of a spare logic cell, and the D input of each spare flop, is
+held by its own cluster's TIELO, so each TIELO drives 30 or 31 inputs (29 of
+the logic cells and the flops' D). The outputs of the spare logic cells are
+left unloaded. The cluster's TIEHI drives nothing until a fix needs an input
+held high.
+
+The inputs are tied through a cell, not to the rails, for two reasons. An
+input on a tie net is freed by cutting that net's wire on M2 to M7, which a
+metal-only change may do, whereas an input strapped to the M1 rail would
+need an edit on M1, where the rails and the cells' pins lie. A tie cell
+also keeps gate inputs off the supply nets, as is usual practice, and gives
+each input an ordinary driven net, which equivalence and the spare check
+read like any other net.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop is a working scan flop with nothing to capture. Its D is on
+the cluster's TIELO, its scan enable on ``scan_en``, and its scan input and
+QN are on a scan chain. In functional mode it captures 0 at every edge of
+its clock, so its QN stays high and drives only the next flop's scan input.
+In shift it moves data like any flop of its chain, and a capture between
+shifts loads 0. SDFHx1 has no reset. The spare flops' clocks run in reset
+like every other register's, so they hold 0 after reset and the four-state
+simulation sees no unknown from them.
+
+A spare flop takes the clock of the unit that its cluster serves. That is
+the ungated clock in the input link, output link and configuration regions,
+and the layer's own register gate in a layer's region (for example
+``gen_layer[2].u_layer.u_gate``). A fix made with the flop then clocks it as
+the unit's own registers are clocked. It never hangs on an SRAM gate, which
+is fed early for the SRAM's hold, or on a configuration gate, which opens
+only on a write or in reset.
+
+No clock tree cell may be moved or resized, so the spare flops are hung on
+existing leaves under these rules:
+
+* The leaf's clock wire passes within 10 um of the flop.
+* The leaf drives no port register. The port-register skew is 24.6 ps at
+  release 1.2 against the 30 ps target, and leaf load adds about 1.3 ps per
+  fF.
+* The leaf did not take a flop in release 1.2's ECO, so that no leaf
+  carries two added loads.
+* No path captured on the leaf has under 13 ps of FF hold. The spare's pin
+  and wire add about 2 fF, which delays the leaf by up to 3 ps, and 10 ps
+  must remain.
+* The leaf's TT slew is at most 50 ps, against the 60 ps limit.
+* A leaf takes at most one spare flop.
+
+The leaves of a layer's register gate run in the band, so a cluster in a
+channel, a gap or at the SRAM gates of a row end often has no leaf of its
+region's gate within 10 um. Its flop then stands apart from the rest of
+the cluster, beside the wire of the nearest leaf that qualifies, and the
+spare list gives its place. A fix that uses such a flop runs its data
+wires to it, up to about 100 um.
+
+A spare flop joins a chain only where the released order's clock rule holds.
+It follows a flop of its own leaf, or the link into it leaves a flop clocked
+no earlier than itself and the link out of it reaches a flop clocked no
+later, by the mean FF arrivals of release 1.2. The chain's input buffer and
+output gate launch and capture nothing in shift, so a spare flop may also
+open or close a chain. The leaves and chains are chosen together, by a
+minimum-cost flow from flops to leaves to chains, so that the 16 chains end
+within one flop of each other. The spare stage repairs hold
+to the flow's 10 ps margin on every relinked scan input and every loaded
+leaf by adding buffers only, and reports skew, slew and hold before and
+after.
+
+Added power
+~~~~~~~~~~~
+
+The sign-off's power figure (58.11 mW at release 1.2) is taken at TT
+(0.70 V, 25 C) in functional mode, with the activity of the testbench's
+sustained workload at 714 ps, so the added power is estimated at that
+corner. The figures below come from the TT Liberty of the kit's LVT
+library, with every spare input low.
+
+============================================  ================
+Cells                                         Leakage (pW)
+============================================  ================
+INVx1 (2), INVx3, BUFx2, BUFx4                6,211
+NAND2xp5 (2), NOR2xp33 (2), AND2x2, OR2x2     3,899
+AOI22xp5, OAI22xp5                            758
+XOR2xp5, XNOR2xp5                             2,371
+TIELOx1, TIEHIx1                              3
+SDFHx1 (D and SE low, QN high)                2,471
+Cluster of 18 cells                           15,713
+Link cluster of 19 cells                      18,183
+============================================  ================
+
+The flop's figure is the mean over the states of its clock and scan
+input.
+
+The leakage of 65 to 70 clusters is therefore about 1.1 uW. The clock costs
+more. At 20 ps of clock slew, with D and SE low and QN high, SDFHx1 takes
+0.24 and 0.38 fJ from VDD and 0.37 and 0.25 fJ from VSS on the clock's rise
+and fall, 1.25 fJ a cycle in all (1.32 fJ at the 50 ps slew limit), which is
+1.25 fJ x 1.4 GHz = 1.75 uW. The sign-off's power run gives 1.76 uW of
+internal power for each bit of ``width_q``, an SDFHx1 on the ungated clock
+whose data stays constant through the workload, which agrees. The flop's
+clock pin (0.49 fF) adds 0.49 fF x 0.70 V x 0.70 V x 1.4 GHz = 0.34 uW of
+switching on its leaf, and its stub of leaf wire comes on top. A spare flop
+thus adds about 2.1 uW, and 75 of them about 0.16 mW, with the flops behind
+a layer's gate counted at the full clock rate. The added power is about
+0.16 mW, 0.3% of release 1.2's figure, before the spare stage's hold buffers,
+which sign-off measures with the rest.
+
+With the derived counts, 66 clusters of 18 cells and 4 link clusters give
+66 x 15.7 nW + 4 x 18.2 nW = 1.1 uW of leakage, and 74 spare flops give
+74 x 2.1 uW = 0.155 mW, so the estimate is 0.16 mW.
+
+[[FIGURE: power at the workload measured at sign-off on release 1.3's layout, against release 1.2's 58.11 mW]]
+
 Release 1.2
 -----------
 

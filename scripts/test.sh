@@ -66,6 +66,14 @@ if wait $flow; then
   step range-routed make range-routed-checks THREADS="$threads"
   step range-checks make range-checks THREADS="$threads"
   step range-equivalence env EQUIV_BUDGET_S=900 make range-equivalence THREADS="$jobs"
+
+  # release 1.3: the spare cells on release 1.2's routed database through detailed routing, the
+  # spare check and its bad inputs, and the proof of the spare layout's netlist
+  step spare make spare-final THREADS="$threads"
+  step spare-routed make spare-routed-checks THREADS="$threads"
+  step spare-checks make spare-checks THREADS="$threads"
+  step spare-faults make spare-faults
+  step spare-equivalence env EQUIV_BUDGET_S=900 make spare-equivalence THREADS="$jobs"
 else
   failed=$((failed + 1))
   failures="$failures flow"
