@@ -52,16 +52,19 @@ Ports                           Edge   Layer  Range along the edge (um)
 Views
 -----
 
-The views of release 1.2 are the hand-off. ``make range-handoff`` collects
-the views below in ``build/sru_range/handoff`` from the ECO's final routed
-database, and then checks them against each other and against the block's
-own timing (see View check). The abstract and both Liberty models are also
-committed under ``views/``, each with a first comment line that says that it
-is generated. ``make range-views-refresh`` rebuilds them and copies them
-there, and the ECO's sign-off configuration requires the committed copies to
-equal the built ones. Release 1.1's views are built by ``make handoff`` in
-``build/sru/handoff`` and committed under ``views/release-1.1``, where its own
-configuration holds them (``make views-refresh``).
+The views of release 1.3 are the hand-off. ``make spare-handoff`` collects
+the views below, with the spare list, in ``build/sru_spare/handoff`` from the
+spare layout's final routed database, and then checks them against each
+other and against the block's own timing (see View check). The abstract,
+both Liberty models and the spare list are also committed under ``views/``,
+each with a first comment line that says that it is generated. ``make
+spare-views-refresh`` rebuilds them and copies them there, and the spare
+layout's sign-off configuration requires the committed abstract and models
+to equal the built ones. Release 1.2's views are built by ``make
+range-handoff`` in ``build/sru_range/handoff`` and committed under
+``views/release-1.2`` (``make range-views-refresh``), and release 1.1's by
+``make handoff`` in ``build/sru/handoff`` under ``views/release-1.1`` (``make
+views-refresh``), where each release's own configuration holds them.
 
 =======================  ======  ==================================  ====================================
 File                     Corner  Contents                            Estimate
@@ -284,14 +287,15 @@ ports do during and after reset.
 Scan
 ----
 
-The block has 16 scan chains of 1,277 or 1,278 flops (release 1.2; 1,276
-or 1,277 at release 1.1). Chain ``i`` runs from
+The block has 16 scan chains of 1,282 or 1,283 flops (release 1.3; 1,277
+or 1,278 at release 1.2, 1,276 or 1,277 at release 1.1). Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. The order follows the clock tree: clock
 gate by clock gate from the latest arrival to the earliest, and leaf by leaf
 within a gate, and each chain takes the next 1,276 or 1,277 flops of that
 order. The ECO of release 1.2 puts its 20 new flops between two flops of a
-chain near each, one or two a chain, with the shorter chains first. The
-chains therefore differ between releases (release 1.0's followed placement
+chain near each, one or two a chain, with the shorter chains first. Release
+1.3 adds its 74 spare flops where the chain's clock order holds, four to six
+a chain (specification, Spare cells). The chains therefore differ between releases (release 1.0's followed placement
 alone), and a test program must take the chain table of the release that it
 tests. ``scan_en`` selects
 shift and is also the test enable of every clock gate, so shift reaches every
@@ -300,13 +304,12 @@ register. ``scan_out`` is gated by ``scan_en`` and is low in functional mode.
 ==============  ================  =================  ======
 Chains          Scan input        Scan output        Flops
 ==============  ================  =================  ======
-0, 5, 6, 9,     ``scan_in[i]``    ``scan_out[i]``    1,278
-11 to 14
-the other 8     ``scan_in[i]``    ``scan_out[i]``    1,277
+4 and 12        ``scan_in[i]``    ``scan_out[i]``    1,283
+the other 14    ``scan_in[i]``    ``scan_out[i]``    1,282
 ==============  ================  =================  ======
 
-The 16 chains hold all 20,440 flops of release 1.2. The lengths come from
-the ECO's chain table, built by ``make range-final``. The chain table has one title line
+The 16 chains hold all 20,514 flops of release 1.3. The lengths come from
+the spare layout's chain table, built by ``make spare-final``. The chain table has one title line
 (``chain position instance inversions``) and then one row for each flop, in
 chain order, so it gives each chain's scan ports (by its number), its
 length and its ordered flops.

@@ -753,7 +753,12 @@ With the derived counts, 66 clusters of 18 cells and 4 link clusters give
 66 x 15.7 nW + 4 x 18.2 nW = 1.1 uW of leakage, and 74 spare flops give
 74 x 2.1 uW = 0.155 mW, so the estimate is 0.16 mW.
 
-[[FIGURE: power at the workload measured at sign-off on release 1.3's layout, against release 1.2's 58.11 mW]]
+Sign-off measured 58.22 mW at the workload on release 1.3's layout (record
+run 1.3), 0.11 mW above release 1.2's 58.11 mW. Sequential power rose by
+0.080 mW against the 0.130 mW that 74 flops at the full clock rate would
+take, because 66 of the spare flops sit behind a unit's register gate,
+which is closed for part of the workload. Clock power rose by 0.029 mW,
+leakage and combinational power by 0.006 mW together.
 
 Release 1.2
 -----------

@@ -43,6 +43,8 @@ range-1 to range-13    [8]_     ECO, GDS   -40.5 to  0.0 to     +3.2   n/a      
                                            +3.4      n/a        to    
                                                                 +10.4 
 range-14               3e2c606  ECO, GDS   +12.1     0.0        +10.3  n/a       0      15,136
+spare-1                6ff405f  spare,     +11.7     0.0        +10.2  n/a       0      15,253
+                                GDS
 =====================  =======  =========  ========  =========  =====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
@@ -83,7 +85,12 @@ builds, and its record is ``range-eco.rst``. The release run of 1.2, from a
 fresh clone of commit ce8e44c, built range-14 again with the same final DEF
 and netlist (``signoff.rst``, release run 1.2).
 
-``final.png`` is the layout picture of range-14, made by ``flow/image.tcl``
-from the final DEF, and ``range_eco.png`` the ECO's region with its added
-cells highlighted (``make range-image``). ``place.png`` is the layout picture of placement-3, made by ``make image``
+The spare row is the spare stage of release 1.3 on the layout of range-14,
+with the flow's own slacks after its last repair and the area of its final
+netlist, spare cells included. Its record is ``spare-cells.rst``.
+
+``final.png`` is the layout picture of spare-1, made by ``flow/image.tcl``
+from the final DEF, ``spare_cells.png`` the same layout with every spare
+cell highlighted (``make spare-image``), and ``range_eco.png`` the output
+range ECO's region with its added cells highlighted (``make range-image``). ``place.png`` is the layout picture of placement-3, made by ``make image``
 (``flow/image.tcl``) from the placed DEF.

@@ -31,3 +31,19 @@ sru_range,setup_slack_ns,0.025252
 sru_range,synth_cells,86108
 sru_range,timed_endpoints,109815
 sru_range,wire_length_um,1.09824e+06
+sru_spare,bench_cycles,155297
+sru_spare,bench_input_cycles_per_pixel,8
+sru_spare,bench_lag_excess_cycles,132
+sru_spare,cell_area_um2,15253.2
+sru_spare,core_area_um2,82136.2
+sru_spare,die_area_um2,84667.9
+sru_spare,excepted_endpoints,0
+sru_spare,exceptions,2
+sru_spare,hold_slack_ns,0.01004
+sru_spare,period_ns,0.714
+sru_spare,pixel_rate_mpps,175.07
+sru_spare,power_mw,58.22
+sru_spare,setup_slack_ns,0.024883
+sru_spare,synth_cells,86108
+sru_spare,timed_endpoints,110037
+sru_spare,wire_length_um,1.1047e+06

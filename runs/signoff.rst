@@ -360,3 +360,66 @@ with 5,912 registers and 0 faults, SLVT 13.3% of 93,579 cells). The DRC deck
 sampled its default 177 windows in both runs (``range-eco.rst`` gives the
 further seeds on the ECO's GDS), the SRAMs are black boxes, and LVS traced
 metal only.
+
+Record run 1.3 (spare cells)
+----------------------------
+
+The spare layout (``make spare-handoff`` at commit 6ff405f,
+``runs/spare-cells.rst``) was signed off with its own configuration in the
+working checkout to add its rows to ``runs/signoff.csv``::
+
+    signoff run signoff/sru_spare.toml --out build/signoff/sru_spare -j 6 --record
+
+It ended in SIGNOFF PASS, 30 passed in 72 minutes; antenna (no rules in the
+kit), levels (no hardened block inside), faults (none listed) and record
+(written by this run) not applicable. It wrote 16 rows under ``sru_spare``.
+
+=====================  ===========  ===========
+Figure                 Release 1.2  Release 1.3
+=====================  ===========  ===========
+Cell area (um2)        15,135.9     15,253.2
+Setup slack, SS (ns)   0.025252     0.024883
+Hold slack, FF (ns)    0.01004      0.01004
+Power (mW)             58.1063      58.22
+Wire length (um)       1,098,240    1,104,700
+=====================  ===========  ===========
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+           ports, pins, pin_order, outline, placement, logic, clock_tree: 0 changes
+           listed: 0 frozen.except names that match no change
+           note: logic: frozen.except allows 124 changes
+           note: clock_tree: frozen.except allows 74 changes
+   PASS  goals        7 of 7 items passed
+           cells_moved : 0 (at most 0)
+           cells_resized : 0 (at most 0)
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.024883 ns, u_cubic.cubic_residual_q[3]$_DFFE_PP_/QN to u_cubic.blk_pixels_q[0]$_DFFE_PP_/D
+           hold/func/FF : 0.01004 ns, u_cubic.sum_center_q[0][9]$_DFFE_PP_/QN to u_cubic.sum_near_q[1][10]$_DFFE_PP_/SI
+           hold/shift/FF : 0.01004 ns, the same link
+   PASS  clocks       10 of 10 items passed
+           port_skew/func/SS/clk : 0.024542 ns (at most 0.0357), u_output_link.u_blk_fifo.count[0]$_DFFE_PP_/CLK
+           slew/func/TT : 47.058 ps (at most 60), u_input_link.range_low_q[5]$_DFFE_PP_/CLK
+   PASS  mutants      2 of 2 items passed
+           all : 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           control : 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   PASS  power        3 of 3 items passed
+           total : 58.22 mW on the run test=workload, mode func, corner TT
+   PASS  equiv        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS sru_spare: 30 passed
+
+The frozen check counted 1,214 cells added, 0 removed, 0 resized, 0 moved
+and 760 nets rerouted. The stage placed 1,284 cells (1,264 spare cells and
+20 repair buffers); the check's count is 70 lower, which is the number of
+clusters and of TIEHI cells, whose outputs are left open. That cause is
+inferred from the count and was not traced in the check's logs. The worst
+setup and hold paths are those of release 1.2, and no spare cell lies on
+them. Mutants 7, 14, 27 and 93 survived and 6 and 101 were proved
+equivalent:
+mutant 14's proof ran into the check's time limit again, as in both runs of
+release 1.1 (``tb/README.rst``, Surviving mutants), which gives 90% where
+release 1.2's runs gave 93.3%. The DRC deck sampled its default 177 windows,
+the SRAMs are black boxes, and LVS traced metal only.
