@@ -438,8 +438,11 @@ spare: range-final
 	$(RANGE_MAKE) final-checks
 	$(SPARE_MAKE) $(SPARE)/spare.odb
 
+# port-register skew and clock slew of the clock script, before and after the spare stage
 spare-final: spare
 	$(SPARE_MAKE) gds
+	grep -h '^clock: .*\(port registers\|slew at sink\)' $(RANGE)/final_clock.rpt | sed 's/^clock:/clock before:/'
+	grep -h '^clock: .*\(port registers\|slew at sink\)' $(SPARE)/final_clock.rpt | sed 's/^clock:/clock after:/'
 
 spare-handoff: spare-final
 	$(SPARE_MAKE) handoff
