@@ -466,7 +466,8 @@ spare-checks: spare-final
 	$(PYTHON) scripts/check_slices.py --def $(SPARE)/spare.def --lef-dir $(PLATFORM_DIR)/lef
 	$(SPARE_MAKE) final-checks vt-share scan-sim
 
-# the spare check refuses a spare input on a working net and a spare flop under an SRAM gate
+# the spare check refuses a spare input on a working net, a spare flop under an SRAM gate and two
+# spare flops on one leaf
 define spare_refused
 	if $(SPARE_CHECK) --def $(SPARE_FAULTS)/$(1).def --spares $(SPARE_FAULTS)/$(1).txt > $(SPARE_FAULTS)/$(1).log 2>&1; \
 	  then echo "spare-faults: the check passed $(1)"; exit 1; fi
@@ -478,6 +479,7 @@ spare-faults: spare-final
 	  --work $(SPARE_FAULTS)
 	$(call spare_refused,working_net,input .* driven by)
 	$(call spare_refused,sram_gate,SRAM clock gate)
+	$(call spare_refused,shared_leaf,share the clock leaf)
 
 # the frozen table of the spare configuration, with the spare cells, the relinked scan inputs and
 # the repair buffers excepted by name

@@ -266,7 +266,8 @@ the design as built at release 1.2. It gave these rows.
        leaf, and tie cells loading only their own cluster.
      - The spare check passing on the spare layout, and ``make
        spare-faults``, in which it fails on a copy with a spare input moved
-       to a working net and on a copy with a spare flop under an SRAM gate
+       to a working net, on a copy with a spare flop under an SRAM gate and
+       on a copy with two spare flops on one leaf
    * - S5
      - 11 columns by 3 rows in the band, 6 channel clusters and 6 link
        clusters give 45 before any clock gate is counted, while the RTL has

@@ -180,11 +180,13 @@ simulation::
    0 output mismatches, 0 flop mismatches over 2582 shifts
    SCAN PASS
 
-The check was seen to fail on both bad inputs of ``make spare-faults``,
-each a copy of the final DEF and spare list with one fault::
+The check was seen to fail on each of the three bad inputs of ``make
+spare-faults``, each a copy of the final DEF and spare list with one fault,
+with that fault alone::
 
    FAIL  spare_11_20_and2_0: input A is on net gen_layer[1].u_layer._10555_ driven by gen_layer[1].u_layer._27588_ Y, not its cluster's TIELO or TIEHI
    FAIL  spare_11_20_flop_0: clock net gen_layer[1].u_layer._06162_ is under the SRAM clock gate gen_layer[1].u_layer.u_feature_store.u_sram_b1.u_gate.u_icg; a spare flop in gen_layer[1] must be under gen_layer[1].u_layer.u_gate.u_icg
+   FAIL  spare_11_20_flop_0 and spare_11_23_flop_0: 2 spare flops share the clock leaf clknet_leaf_57_gen_layer_1__u_layer__06157_, one is allowed
 
 Release 1.2's layout has no leaf net under an SRAM gate, since each gate's
 output goes straight to its SRAM, so the second fault puts the flop on that
@@ -281,8 +283,8 @@ Not checked
 * The chain rule uses the mean FF arrivals of release 1.2 before the spare
   loads, and the 23 links across leaves rest on the hold repair and on
   sign-off's hold in both modes, not on a proof.
-* The spare check does not hold the leaf rules (wire distance, one flop a
-  leaf, hold, slew, port registers); the plan applies them and logs each
-  choice, and sign-off judges the result.
+* The spare check holds one spare flop a leaf, but not the other leaf rules
+  (wire distance, hold, slew, port registers); the plan applies them and
+  logs each choice, and sign-off judges the result.
 * No metal-only change has been made with the spares, so the sample fixes
   of the specification are worked on paper only.

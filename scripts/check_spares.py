@@ -602,6 +602,15 @@ def main():
             else:
                 check_logic(layout, name, cluster)
 
+    # one spare flop a leaf
+    sharing = collections.defaultdict(list)
+    for name in sorted(spares):
+        if spares[name]["clock_leaf"] != "-" and "CLK" in layout.pins.get(name, {}):
+            sharing[layout.pins[name]["CLK"]].append(name)
+    for leaf, names in sorted(sharing.items()):
+        if len(names) > 1:
+            fail(f"{' and '.join(names)}: {len(names)} spare flops share the clock leaf {leaf}, one is allowed")
+
     # coverage of the logic cells
     worst = (-1.0, None, None)
     spots = list(places_um.items())

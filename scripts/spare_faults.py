@@ -88,6 +88,27 @@ def sram_gate_fault(layout, spares):
     return {old: ([], [(spare, "CLK")]), leaf: ([(spare, "CLK")], [])}, changed
 
 
+# a second free flop of the same region onto the first one's leaf
+def shared_leaf_fault(layout, spares):
+    flops = [name for name, entry in sorted(spares.items()) if entry["state"] == "free" and entry["clock_leaf"] != "-"]
+    for first in flops:
+        for second in flops:
+            if second != first and spares[second]["clock_gate"] == spares[first]["clock_gate"] \
+                    and spares[second]["region"] == spares[first]["region"]:
+                break
+        else:
+            continue
+        break
+    else:
+        stop("no two free spare flops of one region")
+    leaf = spares[first]["clock_leaf"]
+    old = layout.pins[second]["CLK"]
+    print(f"shared_leaf: {second} CLK moved from {old} to {leaf}, the leaf of {first}")
+    changed = dict(spares)
+    changed[second] = dict(spares[second], clock_leaf=leaf)
+    return {old: ([], [(second, "CLK")]), leaf: ([(second, "CLK")], [])}, changed
+
+
 def write_list(path, source, spares):
     with open(source) as text, open(path, "w") as out:
         for line in text:
@@ -153,7 +174,8 @@ def main():
 
     # the routes are left as they were, only the connections change
     targets = []
-    for name, build in (("working_net", working_net_fault), ("sram_gate", sram_gate_fault)):
+    for name, build in (("working_net", working_net_fault), ("sram_gate", sram_gate_fault),
+                        ("shared_leaf", shared_leaf_fault)):
         edits, listed = build(layout, spares)
         write_list(os.path.join(args.work, f"{name}.txt"), args.spares, listed)
         targets.append((os.path.join(args.work, f"{name}.def"), edits))
