@@ -255,8 +255,33 @@ windows that hold spare cells, and 643 of the 1,264 spare cells::
    drc_coverage: 177 windows; added cells 1264, 643 inside a window; 10 um tiles with added cells 118, 56 with their centre inside a window
    drc_coverage: deck grid 34 by 26 windows of 9.74 by 9.83 um; 177 grid windows checked; 129 grid windows hold added cells, 63 of them checked
 
-Further seeds run in the background, and the table below gives the
-windows that each adds.
+Further seeds of the drc check ran on the same GDS, each on its own
+177 windows (``signoff run signoff/sru_spare.toml --only drc
+--seed N``), and passed:
+
+==========================  ========  ===============  ===================  ===========
+Sample                      Windows   Grid windows     Grid windows with    Spare cells
+                                      checked          spare cells checked  inside
+==========================  ========  ===============  ===================  ===========
+default (record run 1.3)    177       177              63 of 129            643
+seed 2                      177       177              57                   620
+seed 3                      177       177              54                   574
+seed 4                      177       177              58                   541
+seed 5                      177       177              50                   562
+seed 6                      177       177              54                   593
+seed 7                      177       177              55                   515
+default and seeds 2 to 7    1,239     417              108 of 129           1,030 of 1,264
+==========================  ========  ===============  ===================  ===========
+
+Seeds 2 to 4 took about 61 minutes each at two jobs, and seeds 5 to 7 about
+41 minutes each at three. 21 grid windows with spare cells were in no
+sample: twelve of them hold the 17 cells of a cluster without its flop
+(clusters in the channels, the gaps and at the row ends), and the others a
+few cells each. In all 234 spare cells lie outside every checked window, and
+were checked by the router alone::
+
+   drc_coverage: 1239 windows; added cells 1264, 1030 inside a window; 10 um tiles with added cells 118, 96 with their centre inside a window
+   drc_coverage: deck grid 34 by 26 windows of 9.74 by 9.83 um; 417 grid windows checked; 129 grid windows hold added cells, 108 of them checked
 
 What failed on the way
 ----------------------
