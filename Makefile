@@ -495,3 +495,47 @@ spare-image: spare-final flow/range_image.tcl flow/image.tcl
 	grep '^range_image:' $(SPARE)/spare_image.log
 	DEF=$(SPARE)/final.def IMAGE=$(SPARE)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(SPARE)/image.log 2>&1 || { tail -n 20 $(SPARE)/image.log; exit 1; }
+
+# A trial metal-only change on release 1.3's spare layout (flow/metal_trial.tcl): two of the
+# specification's sample fixes in a form that keeps the function, made by moving pins of spare
+# cells to working nets and routing the changed nets again. Its checks: the metal-only check
+# against the spare layout (and refusing the spare stage itself, a base-layer change), the spare
+# check with the used cells marked, the routed checks, equivalence and scan shift. It is not part
+# of any release.
+TRIAL        := build/$(TOP)_trial
+TRIAL_MAKE    = $(MAKE) --no-print-directory BUILD=$(TRIAL) LAST_ECO=$(TRIAL)/trial.odb EQUIV_DESIGN=eco/design.json \
+  EQUIV_STAGES=$(RANGE)/synth/stages THREADS=$(THREADS)
+TRIAL_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/metal_trial.tcl flow/report.tcl $(SDC_FUNC)
+METAL_LAYERS := V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+METAL_CHECK   = $(KLAYOUT_PYTHON) scripts/check_metal_only.py --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --changeable "$(METAL_LAYERS)" --landing M1
+
+.PHONY: metal-trial
+$(BUILD)/trial.sum: FORCE
+	$(call stamp,$(SPARE)/final.def $(TRIAL_INPUTS),$(PNR_VERSION) $(CORNERS))
+
+$(BUILD)/trial.odb: $(BUILD)/trial.sum
+	STAGE=trial STAGE_INPUT=$(SPARE)/final.odb STAGE_SCRIPTS=flow/metal_trial.tcl STAGE_REPORTS=flow/report.tcl \
+	  PARASITICS=extracted CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
+	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/trial.log 2>&1 || { tail -n 20 $(BUILD)/trial.log; exit 1; }
+	grep -h '^trial:\|^timing:' $(BUILD)/trial.log | cut -c 1-400
+
+metal-trial: spare-final
+	$(TRIAL_MAKE) $(TRIAL)/trial.odb
+	$(TRIAL_MAKE) gds
+	$(METAL_CHECK) --before-def $(SPARE)/final.def --after-def $(TRIAL)/final.def \
+	  --before-gds $(SPARE)/final.gds --after-gds $(TRIAL)/final.gds > $(TRIAL)/metal_only.log 2>&1; \
+	  status=$$?; cat $(TRIAL)/metal_only.log; exit $$status
+	if $(METAL_CHECK) --before-def $(RANGE)/final.def --after-def $(SPARE)/final.def \
+	  --before-gds $(RANGE)/final.gds --after-gds $(SPARE)/final.gds > $(TRIAL)/metal_only_refused.log 2>&1; \
+	  then echo "metal-trial: the metal-only check passed the spare stage"; exit 1; fi
+	grep -m 8 '^FAIL' $(TRIAL)/metal_only_refused.log
+	grep '^metal-only check: FAIL' $(TRIAL)/metal_only_refused.log
+	awk 'NR == FNR { used[$$1] = 1; next } FNR > 2 && ($$5 in used) { $$11 = "used" } { print }' OFS=' ' \
+	  $(TRIAL)/trial_used.txt $(SPARE)/spares.txt > $(TRIAL)/spares.txt
+	$(SPARE_CHECK) --def $(TRIAL)/final.def --spares $(TRIAL)/spares.txt > $(TRIAL)/spare_check.log 2>&1; \
+	  status=$$?; grep -v '^\(spare_\|cluster \)' $(TRIAL)/spare_check.log; exit $$status
+	cp $(SPARE)/scan_chains.txt $(TRIAL)/scan_chains.txt
+	$(TRIAL_MAKE) routed-checks ROUTED_DRC=$(TRIAL)/trial_drc.rpt
+	$(TRIAL_MAKE) equivalence
+	$(TRIAL_MAKE) scan-sim
