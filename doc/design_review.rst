@@ -253,7 +253,12 @@ the design as built at release 1.2. It gave these rows.
        to M7 for a metal-only change.
      - The spare check (``make spare-checks``), which holds each flop's
        leaf and gate against its region's kind, and the integration notes
-       (Spare cells, Metal-only change)
+       (Spare cells, Metal-only change). The layer rule was also tried on
+       one function-keeping change (``make metal-trial``): the metal-only
+       check found the base layers and M1 outside the V1 landings unchanged,
+       and the sign-off's frozen check passed with base layers, M8 and M9
+       kept (run record of the metal-only trial). The flag flop's gate case
+       itself was not tried: the trial's flag is on the ungated clock.
    * - S4
      - The spare check as first written fails on the stage's own output:
        every spare flop has scan enable, scan input and clock connected and

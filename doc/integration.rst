@@ -529,3 +529,24 @@ same places, fill too) with the ports, pins, pin order and outline, so that
 no cell is added, removed, moved or resized. Timing,
 DRC, LVS and equivalence with the changed RTL are signed off as for any
 release.
+
+``make metal-trial`` is a worked example on release 1.3's layout: two of the
+specification's sample fixes (Spare cells, Sample fixes) in a form that keeps
+the function, on four spare cells, with the nets routed again on M2 to M7
+(``flow/metal_trial.tcl``). Its checks show what a fix is held to:
+
+* ``scripts/check_metal_only.py`` compares the change with release 1.3's DEF
+  and GDS. The die, rows, pins, components and supply nets must be equal,
+  and so must every GDS layer outside V1, M2 to M7 and V2 to V6, except the
+  M1 landings inside the V1 cuts' via cells. It refuses release 1.3 itself
+  against release 1.2, a base-layer change.
+* ``signoff/sru_trial.toml`` freezes ports, pins, pin order, outline,
+  placement, base layers and clock tree from release 1.3's final DEF, and
+  the layers M8 and M9. It does not list M1, because the sign-off counts
+  each new V1 cut onto a cell pin as a change of M1; the metal-only check
+  holds M1 outside those cuts. A fix that changes the function points
+  ``[files] synth`` and ``design`` at its resynthesized netlist and changed
+  RTL.
+
+The trial's record, with what it did not show, is the run record of the
+metal-only trial.

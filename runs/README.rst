@@ -45,6 +45,9 @@ range-1 to range-13    [8]_     ECO, GDS   -40.5 to  0.0 to     +3.2   n/a      
 range-14               3e2c606  ECO, GDS   +12.1     0.0        +10.3  n/a       0      15,136
 spare-1                6ff405f  spare,     +11.7     0.0        +10.2  n/a       0      15,253
                                 GDS
+trial-1                b78cf0e  metal      +11.7     0.0        +10.2  n/a       0      15,253
+                                trial,
+                                GDS
 =====================  =======  =========  ========  =========  =====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
@@ -88,6 +91,10 @@ and netlist (``signoff.rst``, release run 1.2).
 The spare row is the spare stage of release 1.3 on the layout of range-14,
 with the flow's own slacks after its last repair and the area of its final
 netlist, spare cells included. Its record is ``spare-cells.rst``.
+
+The trial row is a metal-only change on the layout of spare-1, which uses
+four spare cells and adds none, with the flow's own slacks after routing.
+It is no release. Its record is ``metal-trial.rst``.
 
 ``final.png`` is the layout picture of spare-1, made by ``flow/image.tcl``
 from the final DEF, ``spare_cells.png`` the same layout with every spare

@@ -311,5 +311,8 @@ Not checked
 * The spare check holds one spare flop a leaf, but not the other leaf rules
   (wire distance, hold, slew, port registers); the plan applies them and
   logs each choice, and sign-off judges the result.
-* No metal-only change has been made with the spares, so the sample fixes
-  of the specification are worked on paper only.
+* No metal-only change has been made with the spares as part of release
+  1.3. A later trial made two of the specification's sample fixes in a
+  function-keeping form on four spare cells (run record of the metal-only
+  trial); the compare in the input link, and any change of function, are
+  worked on paper only.
