@@ -423,3 +423,68 @@ mutant 14's proof ran into the check's time limit again, as in both runs of
 release 1.1 (``tb/README.rst``, Surviving mutants), which gives 90% where
 release 1.2's runs gave 93.3%. The DRC deck sampled its default 177 windows,
 the SRAMs are black boxes, and LVS traced metal only.
+
+Release run 1.3 (clean checkout)
+--------------------------------
+
+The release run of 1.3 was made from a fresh clone of commit c66d04d with
+an empty build folder, as one command. It rebuilt release 1.1's synthesis,
+layout and views, release 1.2's ECO and views, and release 1.3's spare
+stage and views, ran the sign-off command on the three configurations with
+the release bars, and then the project's own checks on the three layouts::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+    make signoff rc 0 after 12,343 s (3 h 26 min), peak memory 17.9 GB
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_range: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       8 of 8 items passed
+           note: logic: frozen.except allows 124 changes
+           note: clock_tree: frozen.except allows 74 changes
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 177 of the die's 884 windows; --seed draws others
+   PASS  goals        7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_spare: 31 passed; not applicable: antenna, levels, faults
+
+The three reports have the release flag set and nothing left unrun. Their
+record checks held each run's figures to the rows of ``runs/signoff.csv``,
+and all matched: release 1.1's layout gave setup 0.019087 ns, hold
+0.010058 ns and 57.906 mW, release 1.2's setup 0.025252 ns, hold 0.01004 ns
+and 58.106 mW, and release 1.3's setup 0.024883 ns, hold 0.01004 ns and
+58.22 mW. The spare configuration's frozen check counted 1,214 cells added,
+0 removed, 0 resized, 0 moved and 760 nets rerouted, as in record run 1.3,
+and its goals held 0 cells moved and 0 resized. Its mutant run let the same
+four changes survive as record run 1.3 did, with two of them numbered the
+other way round (here 6, 14, 27 and 93 survived and 7 and 101 were proved
+equivalent): 90% all, 95% control.
+
+The project's own checks then passed on the three layouts: ``SCAN PASS``
+through 16 chains on each (2,570, 2,572 and 2,582 shifts), the four-state
+reset runs on release 1.1's and on the patched sources, the floorplan check
+with 18 passed on releases 1.1 and 1.2, slices with 5,912 registers and 0
+faults after placement and on the final layouts, SLVT 12.3% of 92,251
+cells, 13.3% of 93,579 and 13.1% of 94,863, the spare check (PASS, 70
+clusters, 1,264 cells, 74 flops, 0 used, largest distance 28.6 um), and the
+spare check's refusal of its three bad inputs. The view check printed
+``views agree`` for each release's views.
+
+The clean build's spare list, scan chain table, repair list, plan, final
+DEF and final netlist are equal, byte for byte, to those of the working
+build that record run 1.3 signed off, and its hand-off abstract and models
+equal the committed views. Its GDS has the same length and differs only in
+the time stamps of the library header and of the 204 structure headers.
