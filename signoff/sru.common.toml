@@ -16,12 +16,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# reserved bits of every output beat
-[[allow]]
-what = "constant_output"
-names = ["out_data[43]", "out_data[44]", "out_data[45]", "out_data[46]", "out_data[47]"]
-reason = "bits 47:43 of both the pixel beat and the acknowledgment beat are defined as zero"
-
 # reset, from the SoC's reset controller beside the macro
 [[timing.port]]
 name = "rst_n"

@@ -11,6 +11,12 @@ synth = "$layout/synth/sru.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# reserved bits of every output beat
+[[allow]]
+what = "constant_output"
+names = ["out_data[43]", "out_data[44]", "out_data[45]", "out_data[46]", "out_data[47]"]
+reason = "bits 47:43 of both the pixel beat and the acknowledgment beat are zero up to release 1.3"
+
 [[goal]]
 figure = "cells_moved"
 max = 0
