@@ -267,19 +267,33 @@ sources: signoff/$(TOP).sources.toml
 signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --output $@
 
-# The whole sign-off: the command on the routed layouts of releases 1.1, 1.2 and 1.3, then the
-# project's own checks of what it does not measure on each. Every part runs, and the target fails
-# if any part failed.
+# The whole sign-off: the command on the routed layouts of releases 1.1 to 1.4, then the project's
+# own checks of what it does not measure on each. Every part runs, and the target fails if any part
+# failed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_RUNS := "$(TOP) layout=$(BUILD)" "$(TOP)_range base=$(BUILD)" "$(TOP)_spare base=$(RANGE)" "$(TOP)_frame_end base=$(SPARE)"
 signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
 	$(MAKE) --no-print-directory range-handoff THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory spare-handoff THREADS=$(THREADS) || status=1; \
-	signoff run signoff/$(TOP).toml -D layout=$(BUILD) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_range.toml -D base=$(BUILD) --out build/signoff/$(TOP)_range -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_spare.toml -D base=$(RANGE) --out build/signoff/$(TOP)_spare -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks spare-checks spare-faults; do \
+	$(MAKE) --no-print-directory frame-end-handoff THREADS=$(THREADS) || status=1; \
+	mkdir -p build/signoff; \
+	runs=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	  set -- $$run; \
+	  signoff run signoff/$$1.toml -D $$2 --out build/signoff/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$1.log 2>&1 & \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then runs="$$runs $$1:$$!"; continue; fi; \
+	  wait $$! || status=1; \
+	  cat build/signoff/$$1.log; \
+	done; \
+	for run in $$runs; do \
+	  wait $${run#*:} || status=1; \
+	  cat build/signoff/$${run%%:*}.log; \
+	done; \
+	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks spare-checks spare-faults frame-end-checks \
+	  frame-end-faults; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -456,8 +470,8 @@ spare-routed-checks: spare-final
 
 # release 1.3's views and spare list, which are the hand-off
 spare-views-refresh: spare-handoff
-	$(SPARE_MAKE) views-refresh VIEWS_DIR=views
-	cp $(SPARE)/spares.txt views/$(TOP)_spares.txt
+	$(SPARE_MAKE) views-refresh VIEWS_DIR=views/release-1.3
+	cp $(SPARE)/spares.txt views/release-1.3/$(TOP)_spares.txt
 
 # the spare check, and the project's own checks on the spare layout: slices on the stage's placement
 # and on the final layout, Vt share and scan shift through every chain
@@ -496,46 +510,148 @@ spare-image: spare-final flow/range_image.tcl flow/image.tcl
 	DEF=$(SPARE)/final.def IMAGE=$(SPARE)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(SPARE)/image.log 2>&1 || { tail -n 20 $(SPARE)/image.log; exit 1; }
 
-# A trial metal-only change on release 1.3's spare layout (flow/metal_trial.tcl): two of the
-# specification's sample fixes in a form that keeps the function, made by moving pins of spare
-# cells to working nets and routing the changed nets again. Its checks: the metal-only check
-# against the spare layout (and refusing the spare stage itself, a base-layer change), the spare
-# check with the used cells marked, the routed checks, equivalence and scan shift. It is not part
-# of any release.
-TRIAL        := build/$(TOP)_trial
-TRIAL_MAKE    = $(MAKE) --no-print-directory BUILD=$(TRIAL) LAST_ECO=$(TRIAL)/trial.odb EQUIV_DESIGN=eco/design.json \
-  EQUIV_STAGES=$(RANGE)/synth/stages THREADS=$(THREADS)
-TRIAL_INPUTS := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/metal_trial.tcl flow/report.tcl $(SDC_FUNC)
-METAL_LAYERS := V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
-METAL_CHECK   = $(KLAYOUT_PYTHON) scripts/check_metal_only.py --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# Release 1.4 adds the frame-end flag on out_data[43] in metal alone, on release 1.3's final database
+# with its spare cells. The RTL and test patches of eco/ are applied after release 1.2's to a copy of
+# the sources, which is synthesized for the checks that read a synthesis. The edit stage moves pins
+# only, its netlist is proved equal to the patched RTL, and the routing stage makes the same edit
+# inside incremental global routing and routes the changed nets again on M2 to M7.
+FRAME         := build/$(TOP)_frame_end
+FRAME_SRC     := $(FRAME)/src
+FRAME_MAKE     = $(MAKE) --no-print-directory BUILD=$(FRAME) LAST_ECO=$(FRAME)/frame_end.odb EQUIV_DESIGN=eco/frame_end.json \
+  RTL_FILES="$(sort $(wildcard $(FRAME_SRC)/rtl/*.sv))" THREADS=$(THREADS)
+FRAME_PATCHES := eco/rtl.patch eco/test.patch eco/frame_end_rtl.patch eco/frame_end_test.patch
+METAL_LAYERS  := V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+METAL_CHECK    = $(KLAYOUT_PYTHON) scripts/check_metal_only.py --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --changeable "$(METAL_LAYERS)" --landing M1
+FRAME_INPUTS  := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/frame_end.tcl flow/frame_end_route.tcl $(SDC_FUNC)
 
-.PHONY: metal-trial
-$(BUILD)/trial.sum: FORCE
-	$(call stamp,$(SPARE)/final.def $(TRIAL_INPUTS),$(PNR_VERSION) $(CORNERS))
+.PHONY: frame-end-src frame-end-synth frame-end frame-end-final frame-end-handoff frame-end-equivalence \
+  frame-end-routed-checks frame-end-views-refresh frame-end-checks frame-end-faults frame-end-frozen frame-end-image
 
-$(BUILD)/trial.odb: $(BUILD)/trial.sum
-	STAGE=trial STAGE_INPUT=$(SPARE)/final.odb STAGE_SCRIPTS=flow/metal_trial.tcl STAGE_REPORTS=flow/report.tcl \
+$(FRAME)/src.sum: FORCE
+	$(call stamp,$(FRAME_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/* tb/scan/* model/*.py tests/cases/*)),)
+
+$(FRAME_SRC)/patched: $(FRAME)/src.sum
+	rm -rf $(FRAME_SRC)
+	mkdir -p $(FRAME_SRC)
+	cp -r rtl tb model tests $(FRAME_SRC)/
+	for patch in $(FRAME_PATCHES); do patch -d $(FRAME_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -f $(FRAME_SRC)/tests/cases/*.hex
+	$(PYTHON) $(FRAME_SRC)/model/gen_cases.py --out $(FRAME_SRC)/tests/cases
+	touch $@
+
+frame-end-src: $(FRAME_SRC)/patched
+
+frame-end-synth: frame-end-src
+	$(FRAME_MAKE) synth
+
+# the edit alone, its netlist, and that netlist's proof against the patched RTL
+$(BUILD)/frame_end_edit.sum: FORCE
+	$(call stamp,$(SPARE)/final.odb $(SPARE)/spares.txt $(NETLIST) $(FRAME_INPUTS),$(PNR_VERSION))
+
+$(BUILD)/frame_end_edit.odb: $(BUILD)/frame_end_edit.sum
+	STAGE=frame_end_edit STAGE_INPUT=$(SPARE)/final.odb STAGE_SCRIPTS=flow/frame_end.tcl SPARES=$(SPARE)/spares.txt \
+	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/frame_end_edit.log 2>&1 || { tail -n 20 $(BUILD)/frame_end_edit.log; exit 1; }
+	grep -h '^frame_end:' $(BUILD)/frame_end_edit.log | cut -c 1-400
+	STAGE_INPUT=$@ NETLIST_OUTPUT=$(BUILD)/frame_end_edit.v $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/frame_end_edit_netlist.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/frame_end_edit_netlist.log; exit 1; }
+	STAGES_DIR=$(EQUIV_STAGES) DESIGN_JSON=$(EQUIV_DESIGN) THREADS=$(THREADS) $(EQUIV_RUN) $(BUILD)/frame_end_edit.v \
+	  $(BUILD)/frame_end_proof > $(BUILD)/frame_end_proof.log 2>&1 || { tail -n 20 $(BUILD)/frame_end_proof.log; rm -f $@; exit 1; }
+	tail -n 3 $(BUILD)/frame_end_proof.log
+
+$(BUILD)/frame_end.odb: $(BUILD)/frame_end_edit.odb
+	STAGE=frame_end STAGE_INPUT=$(SPARE)/final.odb STAGE_SCRIPTS=flow/frame_end_route.tcl SPARES=$(SPARE)/spares.txt \
 	  PARASITICS=extracted CORNERS="$(CORNERS)" CLOCK_TREE_BUILT=1 \
-	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/trial.log 2>&1 || { tail -n 20 $(BUILD)/trial.log; exit 1; }
-	grep -h '^trial:\|^timing:' $(BUILD)/trial.log | cut -c 1-400
+	  $(PNR_RUN) flow/stage.tcl > $(BUILD)/frame_end.log 2>&1 || { tail -n 20 $(BUILD)/frame_end.log; exit 1; }
+	grep -h '^frame_end:' $(BUILD)/frame_end.log | cut -c 1-400
+	cp $(SPARE)/scan_chains.txt $(BUILD)/scan_chains.txt
+	awk 'NR == FNR { used[$$1] = 1; next } FNR == 1 { print "# spare cells of release 1.4: release 1.3'"'"'s list, with the cells that make frame-end used marked; generated, do not edit"; next } \
+	  FNR > 2 && ($$5 in used) { $$11 = "used" } { print }' OFS=' ' $(BUILD)/frame_end_used.txt $(SPARE)/spares.txt > $(BUILD)/spares.txt
 
-metal-trial: spare-final
-	$(TRIAL_MAKE) $(TRIAL)/trial.odb
-	$(TRIAL_MAKE) gds
-	$(METAL_CHECK) --before-def $(SPARE)/final.def --after-def $(TRIAL)/final.def \
-	  --before-gds $(SPARE)/final.gds --after-gds $(TRIAL)/final.gds > $(TRIAL)/metal_only.log 2>&1; \
-	  status=$$?; cat $(TRIAL)/metal_only.log; exit $$status
+frame-end: spare-final frame-end-synth
+	$(FRAME_MAKE) $(FRAME)/frame_end.odb
+
+# port-register skew and clock slew of the clock script, before and after the change
+frame-end-final: frame-end
+	$(FRAME_MAKE) gds
+	grep -h '^clock: .*\(port registers\|slew at sink\)' $(SPARE)/final_clock.rpt | sed 's/^clock:/clock before:/'
+	grep -h '^clock: .*\(port registers\|slew at sink\)' $(FRAME)/final_clock.rpt | sed 's/^clock:/clock after:/'
+
+frame-end-handoff: frame-end-final
+	$(FRAME_MAKE) handoff
+	cp $(FRAME)/spares.txt $(FRAME)/handoff/$(TOP)_spares.txt
+
+frame-end-equivalence: frame-end-final
+	$(FRAME_MAKE) equivalence
+
+frame-end-routed-checks: frame-end-final
+	$(FRAME_MAKE) routed-checks ROUTED_DRC=$(FRAME)/frame_end_drc_check.rpt
+
+# release 1.4's views and spare list, which are the hand-off
+frame-end-views-refresh: frame-end-handoff
+	$(FRAME_MAKE) views-refresh VIEWS_DIR=views
+	cp $(FRAME)/spares.txt views/$(TOP)_spares.txt
+
+# The metal-only check against release 1.3, with the mask layers that changed; the spare check with
+# the used cells marked; and the project's own checks on the layout: slices and floorplan on the
+# final layout, Vt share, scan shift, the release 1.4 bench on the final netlist, and the four-state
+# reset run on the patched sources
+FRAME_BENCH = SIM_RUN="$(SIM_RUN)" scripts/bench_netlist $(FRAME_SRC)
+frame-end-checks: frame-end-final
+	$(METAL_CHECK) --before-def $(SPARE)/final.def --after-def $(FRAME)/final.def \
+	  --before-gds $(SPARE)/final.gds --after-gds $(FRAME)/final.gds > $(FRAME)/metal_only.log 2>&1; \
+	  status=$$?; grep -v '^GDS top layer' $(FRAME)/metal_only.log; exit $$status
+	$(SPARE_CHECK) --chains $(FRAME)/scan_chains.txt --def $(FRAME)/final.def --spares $(FRAME)/spares.txt > $(FRAME)/spare_check.log 2>&1; \
+	  status=$$?; grep -v '^\(spare_\|cluster \)' $(FRAME)/spare_check.log; exit $$status
+	$(PYTHON) scripts/check_floorplan.py --def $(FRAME)/final.def --netlist $(FRAME)/synth/$(TOP).v --lef-dir $(PLATFORM_DIR)/lef \
+	  --flow flow --chains $(FRAME)/scan_chains.txt
+	$(FRAME_MAKE) final-checks vt-share scan-sim $(FRAME)/final_logic.v
+	$(FRAME_BENCH) $(FRAME)/bench_netlist $(FRAME)/final_logic.v +test=frame_end
+	mkdir -p "$(FRAME)/xcheck/test=reset,seed=1,cases=tests" "$(FRAME)/xcheck/test=flat,cases=tests"
+	SRU_XSIM="$(XSIM_RUN)" SRU_XCHECK_LOGS=$(CURDIR)/$(FRAME)/xcheck bash $(FRAME_SRC)/tb/reset_xcheck.sh \
+	  "+test=reset +seed=1 +cases=tests/cases" "+test=flat +cases=tests/cases"
+
+# Bad inputs that the checks of the change refuse: the stage's cell comparison on a moved, a resized
+# and an unconnected cell; the proof on the flag with the wrong polarity (the port buffer on QN); the
+# release 1.4 bench on release 1.3's netlist, whose bit 43 is always 0; and the metal-only check on
+# the spare stage, a base-layer change.
+FRAME_FAULTS := $(FRAME)/faults
+frame-end-faults: frame-end-final
+	rm -rf $(FRAME_FAULTS)
+	mkdir -p $(FRAME_FAULTS)
+	STAGE_INPUT=$(SPARE)/final.odb SPARES=$(SPARE)/spares.txt BUILD_DIR=$(FRAME_FAULTS) \
+	  $(PNR_RUN) scripts/frame_end_faults.tcl > $(FRAME_FAULTS)/cells.log 2>&1 || { tail -n 20 $(FRAME_FAULTS)/cells.log; exit 1; }
+	grep '^frame_end_faults:' $(FRAME_FAULTS)/cells.log | cut -c 1-200
+	sed 's/\.A(frame_end_flag)/.A(\\u_output_link._0531_ )/' $(FRAME)/frame_end_edit.v > $(FRAME_FAULTS)/inverted.v
+	! cmp -s $(FRAME)/frame_end_edit.v $(FRAME_FAULTS)/inverted.v
+	if STAGES_DIR=$(FRAME)/synth/stages DESIGN_JSON=eco/frame_end.json THREADS=$(THREADS) $(EQUIV_RUN) $(FRAME_FAULTS)/inverted.v \
+	  $(FRAME_FAULTS)/inverted_proof > $(FRAME_FAULTS)/inverted.log 2>&1; then echo "frame-end-faults: the proof passed the inverted flag"; exit 1; fi
+	grep -m 1 -i 'verdict' $(FRAME_FAULTS)/inverted.log | cut -c 1-200
+	if $(FRAME_BENCH) $(FRAME_FAULTS)/bench_1.3 $(SPARE)/final_logic.v +test=frame_end > $(FRAME_FAULTS)/bench_1.3.log 2>&1; \
+	  then echo "frame-end-faults: the release 1.4 bench passed release 1.3's netlist"; exit 1; fi
+	grep -m 3 -i 'frame-end\|FAIL' $(FRAME_FAULTS)/bench_1.3.log
 	if $(METAL_CHECK) --before-def $(RANGE)/final.def --after-def $(SPARE)/final.def \
-	  --before-gds $(RANGE)/final.gds --after-gds $(SPARE)/final.gds > $(TRIAL)/metal_only_refused.log 2>&1; \
-	  then echo "metal-trial: the metal-only check passed the spare stage"; exit 1; fi
-	grep -m 8 '^FAIL' $(TRIAL)/metal_only_refused.log
-	grep '^metal-only check: FAIL' $(TRIAL)/metal_only_refused.log
-	awk 'NR == FNR { used[$$1] = 1; next } FNR > 2 && ($$5 in used) { $$11 = "used" } { print }' OFS=' ' \
-	  $(TRIAL)/trial_used.txt $(SPARE)/spares.txt > $(TRIAL)/spares.txt
-	$(SPARE_CHECK) --def $(TRIAL)/final.def --spares $(TRIAL)/spares.txt > $(TRIAL)/spare_check.log 2>&1; \
-	  status=$$?; grep -v '^\(spare_\|cluster \)' $(TRIAL)/spare_check.log; exit $$status
-	cp $(SPARE)/scan_chains.txt $(TRIAL)/scan_chains.txt
-	$(TRIAL_MAKE) routed-checks ROUTED_DRC=$(TRIAL)/trial_drc.rpt
-	$(TRIAL_MAKE) equivalence
-	$(TRIAL_MAKE) scan-sim
+	  --before-gds $(RANGE)/final.gds --after-gds $(SPARE)/final.gds > $(FRAME_FAULTS)/metal_only_spare.log 2>&1; \
+	  then echo "frame-end-faults: the metal-only check passed the spare stage"; exit 1; fi
+	grep '^metal-only check: FAIL' $(FRAME_FAULTS)/metal_only_spare.log
+
+# The DRC windows of the change: every net whose wires differ between the two final DEFs, as boxes
+# of its new metal, against the windows that the drc runs named in FRAME_DRC checked. The release
+# run's default sample and the further seeds of the run record are the usual list.
+FRAME_DRC ?= build/signoff/$(TOP)_frame_end/drc build/signoff/fe-drc-s4/drc build/signoff/fe-drc-s6/drc
+.PHONY: frame-end-drc-windows
+$(FRAME)/wire_diff_nets.txt: $(FRAME)/final.def $(SPARE)/final.def scripts/wire_diff.py
+	$(PYTHON) scripts/wire_diff.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SPARE)/final.def $(FRAME)/final.def \
+	  --boxes $(FRAME)/wire_diff_boxes.txt --nets $@ > $(FRAME)/wire_diff.log 2>&1 || { tail -n 20 $(FRAME)/wire_diff.log; exit 1; }
+	grep '^# nets with different routing\|^# net ' $(FRAME)/wire_diff_boxes.txt
+
+frame-end-drc-windows: frame-end-final $(FRAME)/wire_diff_nets.txt
+	$(KLAYOUT_PYTHON) scripts/drc_coverage.py --def $(FRAME)/final.def --boxes $(FRAME)/wire_diff_boxes.txt \
+	  $(foreach folder,$(FRAME_DRC),--drc $(folder))
+
+# the layout with the nets that the change routed again highlighted
+frame-end-image: frame-end-final $(FRAME)/wire_diff_nets.txt flow/frame_end_image.tcl
+	DEF=$(FRAME)/final.def NETS=$(FRAME)/wire_diff_nets.txt BOXES=$(FRAME)/wire_diff_boxes.txt IMAGE=$(FRAME)/frame_end.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) -exit flow/frame_end_image.tcl > $(FRAME)/frame_end_image.log 2>&1 \
+	  || { tail -n 20 $(FRAME)/frame_end_image.log; exit 1; }
+	grep '^frame_end_image:' $(FRAME)/frame_end_image.log

@@ -17,7 +17,8 @@ the changed one, by their DEF and their GDS:
   fails it.
 
 For each changeable layer the script prints the area that changed (the exclusive-or of the top's
-own shapes and the via instances that differ). It exits non-zero on any difference outside them, on
+own shapes and the via instances that differ), and then the mask layers that changed, from the
+flattened layers in the places where via instances or the top's shapes differ. It exits non-zero on any difference outside them, on
 a layout it cannot read, or on a DEF section that it finds in one file and not in the other.
 """
 
@@ -205,6 +206,13 @@ def compare_gds(before, after, top_name, changeable, landing, names_by_number):
                         area += count * db.Region(cell.begin_shapes_rec(index)).area() * layout.dbu * layout.dbu
             print(f"GDS layer {number} {names_by_number.get(number, '')}: {area:.4f} um2 of via landings {side}")
 
+    # the places that changed: the via instances that differ and the top's own shapes that differ
+    changed_boxes = []
+    for layout, top, changed in ((old, old_top, gone), (new, new_top, added)):
+        for instance in top.each_inst():
+            if instance_key(layout, instance) in changed:
+                changed_boxes.append(instance.bbox())
+
     # the top's own shapes, layer by layer
     keys = sorted({(info.layer, info.datatype) for layout in (old, new)
                    for info in (layout.get_info(index) for index in layout.layer_indexes())})
@@ -218,11 +226,33 @@ def compare_gds(before, after, top_name, changeable, landing, names_by_number):
         label = f"{key[0]}/{key[1]}{' ' + name if name else ''}"
         if key[0] in changeable:
             area = difference.area() * old.dbu * old.dbu
+            changed_boxes += [polygon.bbox() for polygon in difference.each()]
             print(f"GDS top layer {label}: may change, {area:.3f} um2 changed")
         elif not difference.is_empty():
             faults.append(f"GDS top layer {label}: {difference.count()} shapes differ")
         else:
             print(f"GDS top layer {label}: equal")
+
+    # The mask layers that changed, flattened through the hierarchy in the changed places. A via's
+    # landing counts only where it reaches past the shapes that were already drawn there.
+    masks = []
+    for number in sorted(changeable | landing):
+        area = 0.0
+        for box in changed_boxes:
+            clip = db.Region(box)
+            flat = []
+            for layout, top in ((old, old_top), (new, new_top)):
+                region = db.Region()
+                for index in layout.layer_indexes():
+                    if layout.get_info(index).layer == number:
+                        region += db.Region(top.begin_shapes_rec_touching(index, box))
+                flat.append(region.merged() & clip)
+            area += (flat[0] ^ flat[1]).area() * old.dbu * old.dbu
+        name = names_by_number.get(number, str(number))
+        print(f"mask layer {name}: {area:.4f} um2 of the flattened layer differs in the changed places")
+        if area > 0:
+            masks.append(name)
+    print(f"mask layers changed: {' '.join(masks) if masks else 'none'} ({len(changed_boxes)} changed places)")
     return faults
 
 

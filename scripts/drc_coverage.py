@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Counts the cells that an ECO added, and the 10 um tiles that hold them, inside the windows that the DRC deck checked."""
+"""Counts the cells that an ECO added, and the 10 um tiles that hold them, or the grid windows that its changed wires
+cross, inside the windows that the DRC deck checked."""
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -80,32 +82,80 @@ def lef_sizes(lef_dir):
     return sizes
 
 
+def die_area(def_path):
+    units = None
+    for line in open(def_path):
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("DIEAREA"):
+            if units is None:
+                break
+            numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+            return (numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
+        if line.startswith(("COMPONENTS", "NETS")):
+            break
+    sys.exit(f"drc_coverage: no UNITS and DIEAREA in {def_path}")
+
+
+def read_boxes(path, die):
+    boxes = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            if len(words) != 6:
+                raise ValueError
+            x0, y0, x1, y1 = (float(word) for word in words[2:])
+        except ValueError:
+            sys.exit(f"drc_coverage: {path} line {number}: cannot read a box from: {line.strip()[:160]}")
+        if x0 > x1 or y0 > y1:
+            sys.exit(f"drc_coverage: {path} line {number}: corners out of order: {line.strip()[:160]}")
+        if x1 <= die[0] or x0 >= die[2] or y1 <= die[1] or y0 >= die[3]:
+            sys.exit(f"drc_coverage: {path} line {number}: box outside the die: {line.strip()[:160]}")
+        boxes.append((words[0], x0, y0, x1, y1))
+    if not boxes:
+        sys.exit(f"drc_coverage: no boxes in {path}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--added", required=True, help="added cell names, one a line, as the DEF writes them")
-    parser.add_argument("--lef-dir", required=True)
+    listed = parser.add_mutually_exclusive_group(required=True)
+    listed.add_argument("--added", help="added cell names, one a line, as the DEF writes them")
+    listed.add_argument("--boxes", help="boxes of changed wires, 'net layer x0 y0 x1 y1' in um a line")
+    parser.add_argument("--lef-dir", help="cell LEFs, needed with --added")
     parser.add_argument("--drc", action="append", required=True, help="folder of a drc run with its window*.gds")
     args = parser.parse_args()
+    if args.added and not args.lef_dir:
+        parser.error("--added needs --lef-dir")
 
-    places, die = added_places(args.def_path, args.added, lef_sizes(args.lef_dir))
-    tiles = {(int(x // TILE_UM), int(y // TILE_UM)) for x, y in places.values()}
+    if args.boxes:
+        die = die_area(args.def_path)
+        boxes = read_boxes(args.boxes, die)
+    else:
+        places, die = added_places(args.def_path, args.added, lef_sizes(args.lef_dir))
+        tiles = {(int(x // TILE_UM), int(y // TILE_UM)) for x, y in places.values()}
 
     windows = []
+    folders = []
     for folder in args.drc:
         paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not paths:
             sys.exit(f"drc_coverage: no window*.gds in {folder}")
+        folders.append((folder, len(windows), len(windows) + len(paths)))
         windows += [window_box(path) for path in paths]
         print(f"drc_coverage: {folder}: {len(paths)} windows")
 
     def inside(x, y):
         return any(box.left <= x <= box.right and box.bottom <= y <= box.top for box in windows)
 
-    cells_in = sum(1 for x, y in places.values() if inside(x, y))
-    tiles_in = sum(1 for tx, ty in tiles if inside((tx + 0.5) * TILE_UM, (ty + 0.5) * TILE_UM))
-    print(f"drc_coverage: {len(windows)} windows; added cells {len(places)}, {cells_in} inside a window; "
-          f"10 um tiles with added cells {len(tiles)}, {tiles_in} with their centre inside a window")
+    if not args.boxes:
+        cells_in = sum(1 for x, y in places.values() if inside(x, y))
+        tiles_in = sum(1 for tx, ty in tiles if inside((tx + 0.5) * TILE_UM, (ty + 0.5) * TILE_UM))
+        print(f"drc_coverage: {len(windows)} windows; added cells {len(places)}, {cells_in} inside a window; "
+              f"10 um tiles with added cells {len(tiles)}, {tiles_in} with their centre inside a window")
 
     # The deck's own windows divide the die into a grid, and each clipped window reaches about 0.6 um past
     # its grid place on every side, so its centre stays at the centre of its place. The count of windows
@@ -134,6 +184,9 @@ def main():
         return (min(columns - 1, int((x - die[0]) // pitch_x)), min(rows - 1, int((y - die[1]) // pitch_y)))
 
     checked = {grid(box.center().x, box.center().y) for box in windows}
+    if args.boxes:
+        report_boxes(boxes, windows, folders, checked, grid, die, columns, rows, pitch_x, pitch_y)
+        return
     holding = {grid(x, y) for x, y in places.values()}
     print(f"drc_coverage: deck grid {columns} by {rows} windows of {pitch_x:.2f} by {pitch_y:.2f} um; "
           f"{len(checked)} grid windows checked; {len(holding)} grid windows hold added cells, "
@@ -143,6 +196,37 @@ def main():
         cells = sum(1 for px, py in places.values() if grid(px, py) == (column, row))
         print(f"drc_coverage: not checked: grid window ({column}, {row}) at ({x:.2f}, {y:.2f}) to "
               f"({x + pitch_x:.2f}, {y + pitch_y:.2f}) um, {cells} added cells")
+
+
+def report_boxes(boxes, windows, folders, checked, grid, die, columns, rows, pitch_x, pitch_y):
+    # a box crosses every grid window that its rectangle overlaps, so one that only touches an edge does not
+    crossing = {}
+    for net, x0, y0, x1, y1 in boxes:
+        first_column = max(0, int((x0 - die[0]) // pitch_x))
+        last_column = min(columns - 1, math.ceil((x1 - die[0]) / pitch_x) - 1)
+        first_row = max(0, int((y0 - die[1]) // pitch_y))
+        last_row = min(rows - 1, math.ceil((y1 - die[1]) / pitch_y) - 1)
+        for column in range(first_column, max(first_column, last_column) + 1):
+            for row in range(first_row, max(first_row, last_row) + 1):
+                crossing.setdefault((column, row), set()).add(net)
+    nets = {box[0] for box in boxes}
+    print(f"drc_coverage: {len(windows)} windows; boxes {len(boxes)} of {len(nets)} nets")
+    print(f"drc_coverage: deck grid {columns} by {rows} windows of {pitch_x:.2f} by {pitch_y:.2f} um; "
+          f"{len(checked)} grid windows checked; {len(crossing)} grid windows crossed by the boxes, "
+          f"{len(set(crossing) & checked)} of them checked")
+
+    # coverage as the folders add up, in the order given
+    covered = set()
+    for folder, first, last in folders:
+        own = {grid(box.center().x, box.center().y) for box in windows[first:last]} & set(crossing)
+        covered |= own
+        print(f"drc_coverage: {folder}: {len(own)} crossed grid windows checked, {len(covered)} of "
+              f"{len(crossing)} with the folders before it")
+
+    for column, row in sorted(set(crossing) - checked):
+        x, y = die[0] + column * pitch_x, die[1] + row * pitch_y
+        print(f"drc_coverage: not checked: grid window ({column}, {row}) at ({x:.2f}, {y:.2f}) to "
+              f"({x + pitch_x:.2f}, {y + pitch_y:.2f}) um, nets {' '.join(sorted(crossing[(column, row)]))}")
 
 
 if __name__ == "__main__":

@@ -47,6 +47,12 @@ step range-model python3 -m pytest -q -p no:cacheprovider build/sru_range/src/mo
 step range-bench signoff run signoff/sru_range.toml --only design,bench --out build/signoff/test-range-bench -j "$jobs"
 step range-mutants signoff run signoff/sru_range.toml --only coverage,mutants --out build/signoff/test-range-mutants -j "$jobs"
 
+# release 1.4: the frame-end flag's patched sources, their model, bench, coverage and mutants
+step frame-end-src make frame-end-src
+step frame-end-model python3 -m pytest -q -p no:cacheprovider build/sru_frame_end/src/model
+step frame-end-bench signoff run signoff/sru_frame_end.toml --only design,bench --out build/signoff/test-frame-end-bench -j "$jobs"
+step frame-end-mutants signoff run signoff/sru_frame_end.toml --only coverage,mutants --out build/signoff/test-frame-end-mutants -j "$jobs"
+
 echo "== flow: make gds (log in build/test/flow.log)"
 if wait $flow; then
   passed=$((passed + 1))
@@ -74,6 +80,14 @@ if wait $flow; then
   step spare-checks make spare-checks THREADS="$threads"
   step spare-faults make spare-faults
   step spare-equivalence env EQUIV_BUDGET_S=900 make spare-equivalence THREADS="$jobs"
+
+  # release 1.4: the frame-end flag in metal alone on release 1.3's routed database, its proof before
+  # routing, the metal-only and spare checks, the bench on the final netlist and the bad inputs
+  step frame-end make frame-end-final THREADS="$threads"
+  step frame-end-routed make frame-end-routed-checks THREADS="$threads"
+  step frame-end-checks make frame-end-checks THREADS="$threads"
+  step frame-end-faults make frame-end-faults THREADS="$jobs"
+  step frame-end-equivalence env EQUIV_BUDGET_S=900 make frame-end-equivalence THREADS="$jobs"
 else
   failed=$((failed + 1))
   failures="$failures flow"

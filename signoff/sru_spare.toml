@@ -27,13 +27,13 @@ max = 0
 
 # release 1.3's hand-off abstract and models, equal to those that make spare-handoff builds
 [[rebuilt]]
-committed = "views/sru.lef"
+committed = "views/release-1.3/sru.lef"
 built = "$layout/handoff/sru.lef"
 
 [[rebuilt]]
-committed = "views/sru_ss.lib"
+committed = "views/release-1.3/sru_ss.lib"
 built = "$layout/handoff/sru_ss.lib"
 
 [[rebuilt]]
-committed = "views/sru_ff.lib"
+committed = "views/release-1.3/sru_ff.lib"
 built = "$layout/handoff/sru_ff.lib"
