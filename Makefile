@@ -585,7 +585,7 @@ frame-end-equivalence: frame-end-final
 	$(FRAME_MAKE) equivalence
 
 frame-end-routed-checks: frame-end-final
-	$(FRAME_MAKE) routed-checks ROUTED_DRC=$(FRAME)/frame_end_drc_check.rpt
+	$(FRAME_MAKE) routed-checks ROUTED_DRC=$(FRAME)/frame_end_drc.rpt
 
 # release 1.4's views and spare list, which are the hand-off
 frame-end-views-refresh: frame-end-handoff
