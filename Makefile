@@ -526,7 +526,7 @@ METAL_CHECK    = $(KLAYOUT_PYTHON) scripts/check_metal_only.py --top $(TOP) --ly
 FRAME_INPUTS  := flow/setup.tcl flow/stage.tcl $(PNR_HOOKS) $(ECO_HOOKS) flow/frame_end.tcl flow/frame_end_route.tcl $(SDC_FUNC)
 
 .PHONY: frame-end-src frame-end-synth frame-end frame-end-final frame-end-handoff frame-end-equivalence \
-  frame-end-routed-checks frame-end-views-refresh frame-end-checks frame-end-faults frame-end-frozen frame-end-image
+  frame-end-routed-checks frame-end-views-refresh frame-end-checks frame-end-faults frame-end-image
 
 $(FRAME)/src.sum: FORCE
 	$(call stamp,$(FRAME_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/* tb/scan/* model/*.py tests/cases/*)),)
