@@ -254,11 +254,14 @@ the design as built at release 1.2. It gave these rows.
      - The spare check (``make spare-checks``), which holds each flop's
        leaf and gate against its region's kind, and the integration notes
        (Spare cells, Metal-only change). The layer rule was also tried on
-       one function-keeping change (``make metal-trial``): the metal-only
+       one function-keeping change (``make metal-trial``, since retired): the metal-only
        check found the base layers and M1 outside the V1 landings unchanged,
        and the sign-off's frozen check passed with base layers, M8 and M9
-       kept (run record of the metal-only trial). The flag flop's gate case
-       itself was not tried: the trial's flag is on the ungated clock.
+       kept (run record of the metal-only trial). Release 1.4's change was
+       routed on M2 to M7 and passed the same checks (run record of the
+       frame-end flag). The flag flop's gate case itself was not tried:
+       the trial's flag is on the ungated clock, and release 1.4 uses no
+       spare flop.
    * - S4
      - The spare check as first written fails on the stage's own output:
        every spare flop has scan enable, scan input and clock connected and
@@ -285,3 +288,94 @@ the design as built at release 1.2. It gave these rows.
        cluster at each group of clock gates that has none within 15 um.
      - The spare check's largest distance from a logic cell to its nearest
        cluster, against 30 um
+
+
+Release 1.4
+-----------
+
+The plan for the frame-end flag, made in metal alone on release 1.3's
+routed database, had a review of its own against the statement of work and
+the design as built at release 1.3. It gave these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The shared sign-off settings allow ``out_data[47:43]`` as constant
+       outputs, and every configuration includes them. In release 1.4 bit
+       43 switches, the allowance matches no finding and the structure check
+       fails. Taking it out of the shared file fails releases 1.1 to 1.3
+       instead.
+     - Major
+     - The allowance moves into each configuration: bits 47:43 for releases
+       1.1 to 1.3, bits 47:44 for release 1.4.
+     - The structure check in all four configurations of one ``make
+       signoff``. The run record of the frame-end flag also shows the
+       release 1.4 layout failing the structure check under the old
+       allowance.
+   * - M2
+     - The port wire from the spare cluster to the pin crosses about 11
+       DRC windows that hold no used cell, and the window script counts only
+       windows with listed cells. A sample of 177 of the 884 windows holds a
+       given window about one time in five, so a set of 11 comes up whole in
+       few draws. The router also routes neighbouring nets again.
+     - Major
+     - The windows come from a wire difference of the two final DEFs, with
+       every net whose wires differ. The window script takes those boxes,
+       seeds are drawn until every window is checked, and a window left
+       unchecked is listed.
+     - ``scripts/wire_diff.py`` and ``scripts/drc_coverage.py --boxes``
+       (``make frame-end-drc-windows``), and the DRC section of the run
+       record of the frame-end flag, with its seeds and window count
+   * - M3
+     - A tie whose only load was ``out_data[43]`` is left with no connected
+       pin, and the frozen check counts it as removed. A port moved onto a
+       new net changes its DEF pin statement, which the metal-only check
+       compares.
+     - Major
+     - The port keeps its own net and the port buffer's input moves. A
+       freed tie keeps its output on its net. The stage counts cells as the
+       frozen check does, with a cell present only while one of its signal
+       pins is on a net, and fails on any difference.
+     - The frozen check and the goals of release 1.4's configuration (no
+       cell added, removed, moved or resized), the metal-only check against
+       release 1.3 (pins and components equal), and ``make frame-end-faults``,
+       in which the stage's comparison refuses a moved, a resized and an
+       unconnected cell
+   * - M4
+     - QN through INVx1 and INVx3 drives ``~out_last_q``, so bit 43 would be
+       1 on every beat but the frame's last and while ``out_valid`` is low.
+     - Minor
+     - The path is QN to INVx3, or QN to INVx1 to BUFx4, and the stage
+       proves its netlist equal to the patched RTL before routing.
+     - The stage's proof before routing (``make frame-end``), the proof
+       refusing the port buffer on QN in ``make frame-end-faults``, and the
+       bench's frame-end check on the final netlist
+   * - M5
+     - Release 1.4's Liberty has an arc on ``out_data[43]``, while the
+       interface description says that bits 47:43 are 0 and the integration
+       notes say that they are tied with no arc.
+     - Minor
+     - The interface description and the integration notes are edited in
+       place, saying from which release bit 43 is set. Only RTL and test
+       changes are patches.
+     - The interface description (Output beats), the integration notes
+       (Views, Timing models), and the view check on release 1.4's views
+       (``make frame-end-handoff``)
+   * - M6
+     - The four-state reset simulation runs on RTL, not on the layout.
+       ``out_last_q`` is already one of the 99 port registers, so the skew
+       cannot move, while the new path's port setup and hold go unstated.
+     - Minor
+     - The reset simulation runs on the patched RTL, and the sign-off's
+       gate-level simulation covers reset on the layout's netlist. The
+       record gives ``out_data[43]``'s port setup and hold.
+     - The run record of the frame-end flag (port timing), ``make
+       frame-end-checks`` (reset simulation on the patched RTL), and the
+       gatesim check of release 1.4's configuration

@@ -52,19 +52,24 @@ Ports                           Edge   Layer  Range along the edge (um)
 Views
 -----
 
-The views of release 1.3 are the hand-off. ``make spare-handoff`` collects
-the views below, with the spare list, in ``build/sru_spare/handoff`` from the
-spare layout's final routed database, and then checks them against each
-other and against the block's own timing (see View check). The abstract,
-both Liberty models and the spare list are also committed under ``views/``,
-each with a first comment line that says that it is generated. ``make
-spare-views-refresh`` rebuilds them and copies them there, and the spare
-layout's sign-off configuration requires the committed abstract and models
-to equal the built ones. Release 1.2's views are built by ``make
-range-handoff`` in ``build/sru_range/handoff`` and committed under
-``views/release-1.2`` (``make range-views-refresh``), and release 1.1's by
-``make handoff`` in ``build/sru/handoff`` under ``views/release-1.1`` (``make
-views-refresh``), where each release's own configuration holds them.
+The views of release 1.4 are the hand-off. ``make frame-end-handoff``
+collects the views below, with the spare list, in
+``build/sru_frame_end/handoff`` from the final routed database of the
+frame-end change, and then checks them against each other and against the
+block's own timing (see View check). The abstract, both Liberty models and
+the spare list are also committed under ``views/``, each with a first
+comment line that says that it is generated. ``make frame-end-views-refresh``
+rebuilds them and copies them there, and release 1.4's sign-off
+configuration requires the committed abstract and models to equal the built
+ones. The abstract is release 1.3's, unchanged. The models differ from
+release 1.3's only in the clock-to-output arcs of ``out_data[43]``.
+
+Earlier releases' views stay committed, each where its own configuration
+holds it: release 1.3's with its spare list under ``views/release-1.3``
+(``make spare-handoff``, ``make spare-views-refresh``), release 1.2's under
+``views/release-1.2`` (``make range-handoff``, ``make range-views-refresh``)
+and release 1.1's under ``views/release-1.1`` (``make handoff``, ``make
+views-refresh``).
 
 =======================  ======  ==================================  ====================================
 File                     Corner  Contents                            Estimate
@@ -142,8 +147,11 @@ Arc                      Content
 Setup and hold           Every input except ``clk``, against the rising edge of
                          ``clk``. The values include the block's 5% OCV derate
                          and its clock insertion delay
-Clock-to-output          Every output except ``out_data[47:43]``, which are tied
-                         to 0. A group with ``sdf_cond`` holds the early (hold)
+Clock-to-output          Every output except ``out_data[47:44]``, which are tied
+                         to 0, and except ``out_data[43]`` in releases 1.1 to
+                         1.3, where it is tied to 0 as well. Release 1.4 has
+                         the arcs of ``out_data[43]`` from ``out_last_q``.
+                         A group with ``sdf_cond`` holds the early (hold)
                          delays, the other the late (setup) delays. The delays
                          carry no derate, so the top level applies its own OCV
                          derate to the macro's arcs
@@ -496,7 +504,9 @@ A flop of an input-link cluster, for example, reads as follows.
 A spare flop whose region's leaves pass farther than 10 um from its
 cluster stands apart, beside its leaf's wire, so its place can lie up to
 about 100 um from the cluster's grid point. The list is committed as
-``views/sru_spares.txt``, which ``make spare-views-refresh`` rebuilds.
+``views/sru_spares.txt``, which ``make frame-end-views-refresh`` rebuilds
+with the cells that release 1.4 uses marked ``used``. Release 1.3's list,
+with every cell free, is ``views/release-1.3/sru_spares.txt``.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -530,23 +540,29 @@ no cell is added, removed, moved or resized. Timing,
 DRC, LVS and equivalence with the changed RTL are signed off as for any
 release.
 
-``make metal-trial`` is a worked example on release 1.3's layout: two of the
-specification's sample fixes (Spare cells, Sample fixes) in a form that keeps
-the function, on four spare cells, with the nets routed again on M2 to M7
-(``flow/metal_trial.tcl``). Its checks show what a fix is held to:
+Release 1.4 is such a change: the frame-end flag on ``out_data[43]``
+(specification, Frame-end flag), made by ``make frame-end`` on one spare
+inverter with four nets routed again. Its checks show what a fix is held to:
 
+* The stage compares every cell's place, orientation, master, status and
+  whether any of its signal pins is on a net, before and after, and fails on
+  any difference. It proves the edited netlist equal to the changed RTL
+  before it routes.
 * ``scripts/check_metal_only.py`` compares the change with release 1.3's DEF
   and GDS. The die, rows, pins, components and supply nets must be equal,
   and so must every GDS layer outside V1, M2 to M7 and V2 to V6, except the
-  M1 landings inside the V1 cuts' via cells. It refuses release 1.3 itself
-  against release 1.2, a base-layer change.
-* ``signoff/sru_trial.toml`` freezes ports, pins, pin order, outline,
+  M1 landings inside the V1 cuts' via cells. It then lists the mask layers
+  that changed, flattened in the changed places. It refuses release 1.3
+  itself against release 1.2, a base-layer change.
+* ``signoff/sru_frame_end.toml`` freezes ports, pins, pin order, outline,
   placement, base layers and clock tree from release 1.3's final DEF, and
-  the layers M8 and M9. It does not list M1, because the sign-off counts
-  each new V1 cut onto a cell pin as a change of M1; the metal-only check
-  holds M1 outside those cuts. A fix that changes the function points
-  ``[files] synth`` and ``design`` at its resynthesized netlist and changed
-  RTL.
+  the layers M8 and M9, with no cell added, removed, moved or resized as
+  its goals. It does not list M1, because the sign-off counts each new V1
+  cut onto a cell pin as a change of M1; the metal-only check holds M1
+  outside those cuts.
 
-The trial's record, with what it did not show, is the run record of the
-metal-only trial.
+The masks that release 1.4 changes against release 1.3 are V1, M2, V2, M3,
+V3, M4, V4, M5, V5, M6, V6 and M7. M1, every layer below it, M8, M9 and the
+layers above are unchanged, and so are the V1 landings' M1, which lie
+inside the cells' own M1 pins. The record of the change is the run record
+of the frame-end flag.

@@ -159,7 +159,8 @@ Bits        Pixel beat
 40          Line flag
 41          Frame flag
 42          0
-47:43       0
+43          Frame-end flag, from release 1.4 (0 in releases 1.1 to 1.3)
+47:44       0
 ==========  ==========================================================
 
 ==========  ==========================================================
@@ -174,7 +175,11 @@ Bits        Acknowledgment beat
 ==========  ==========================================================
 
 The line flag marks the last block of each row (``x = W-1``). The frame flag
-marks the first block of a frame (``x = 0``, ``y = 0``). Pixel beats leave in
+marks the first block of a frame (``x = 0``, ``y = 0``), and the frame-end
+flag its last block (``x = W-1``, ``y = H-1``), so a frame's end needs no
+count of blocks against its width. Releases 1.1 to 1.3 hold bit 43 at 0 on
+every beat, and from release 1.4 it is 0 only on the other pixel beats and
+on acknowledgment beats. Pixel beats leave in
 raster order, one per input pixel position, ``W x H`` for each frame. While
 ``rst_n`` is high and ``out_valid`` is low, ``out_data`` is zero. While
 ``rst_n`` is low its value is undefined. ``out_valid`` is gated by

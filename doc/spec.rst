@@ -571,6 +571,42 @@ Flag in the output link         4      1         the nearest output-link cluster
 Term in a layer's gate enable   2      1         the cluster at the gate's group
 ==============================  =====  ========  ==========================================
 
+Frame-end flag
+~~~~~~~~~~~~~~
+
+Release 1.4 sets ``out_data[43]`` on the pixel beat of a frame's last block
+(interface description, Output beats), in metal alone on release 1.3's
+final database. The flag is ``out_last_q`` itself, which already marks that
+beat and is already a port register, so no flop or select is needed, only a
+path from the register to the port.
+
+``out_last_q`` is an SDFHx1, which has only QN, so the path takes an odd
+number of inversions. It runs from QN through the INVx3 of the output-link
+cluster nearest the flop (``spare_21_26``, 48 um away) to the input of the
+BUFx2 beside the pin that release 1.3 feeds from a tie. The port keeps its
+own net and pin, and the tie goes on driving ``out_data[44]`` and
+``out_data[47]``. QN through INVx1 and then BUFx4 is the other path with the
+right polarity. QN through INVx1 and INVx3 drives ``~out_last_q``, which sets
+the flag on every beat but the last and while ``out_valid`` is low, so the
+changed netlist is proved equal to the patched RTL before it is routed.
+
+================================  =====  ======================================
+Part                              Cells  Kinds
+================================  =====  ======================================
+Inversion and drive               1      INVx3 (``spare_21_26_inv3_0``)
+Port buffer                       0      release 1.3's BUFx2, input moved from
+                                         the tie
+Total                             1
+================================  =====  ======================================
+
+The INVx3 drives about 127 um of wire to the port buffer, about 20 fF, and
+QN takes 48 um more of its own. The estimate at SS on the routed layout
+is 326 ps of clock at the flop, 133 ps through QN, 65 ps through the INVx3
+and 87 ps through the BUFx2 into 10 fF, which is 613 ps against the 649 ps
+that the 355 ps output budget leaves, or 36 ps to spare. Hold at FF is
+109 ps. The other output-link cluster, ``spare_22_26``, stands 68 um from
+the flop.
+
 Grid
 ~~~~
 
