@@ -15,6 +15,22 @@ sru,setup_slack_ns,0.019087
 sru,synth_cells,85733
 sru,timed_endpoints,109715
 sru,wire_length_um,1.08401e+06
+sru_frame_end,bench_cycles,155297
+sru_frame_end,bench_input_cycles_per_pixel,8
+sru_frame_end,bench_lag_excess_cycles,132
+sru_frame_end,cell_area_um2,15253.2
+sru_frame_end,core_area_um2,82136.2
+sru_frame_end,die_area_um2,84667.9
+sru_frame_end,excepted_endpoints,0
+sru_frame_end,exceptions,2
+sru_frame_end,hold_slack_ns,0.01004
+sru_frame_end,period_ns,0.714
+sru_frame_end,pixel_rate_mpps,175.07
+sru_frame_end,power_mw,58.2202
+sru_frame_end,setup_slack_ns,0.024882
+sru_frame_end,synth_cells,86489
+sru_frame_end,timed_endpoints,110039
+sru_frame_end,wire_length_um,1.10488e+06
 sru_range,bench_cycles,155297
 sru_range,bench_input_cycles_per_pixel,8
 sru_range,bench_lag_excess_cycles,132
