@@ -267,12 +267,12 @@ sources: signoff/$(TOP).sources.toml
 signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --output $@
 
-# The whole sign-off: the command on the routed layouts of releases 1.1 to 1.4, then the project's
-# own checks of what it does not measure on each. Every part runs, and the target fails if any part
-# failed.
+# The whole sign-off: the command on the routed layouts of releases 1.1 to 1.4, SIGNOFF_PARALLEL
+# configurations at a time, then the project's own checks of what it does not measure on each. Every
+# part runs, and the target fails if any part failed. One run takes up to 15 GB.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_RUNS := "$(TOP) layout=$(BUILD)" "$(TOP)_range base=$(BUILD)" "$(TOP)_spare base=$(RANGE)" "$(TOP)_frame_end base=$(SPARE)"
 signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
@@ -281,16 +281,18 @@ signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).source
 	$(MAKE) --no-print-directory frame-end-handoff THREADS=$(THREADS) || status=1; \
 	mkdir -p build/signoff; \
 	runs=""; \
-	for run in $(SIGNOFF_RUNS); do \
-	  set -- $$run; \
-	  signoff run signoff/$$1.toml -D $$2 --out build/signoff/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$1.log 2>&1 & \
-	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then runs="$$runs $$1:$$!"; continue; fi; \
-	  wait $$! || status=1; \
-	  cat build/signoff/$$1.log; \
-	done; \
-	for run in $$runs; do \
-	  wait $${run#*:} || status=1; \
-	  cat build/signoff/$${run%%:*}.log; \
+	for run in $(SIGNOFF_RUNS) last; do \
+	  if [ "$$run" != last ]; then \
+	    set -- $$run; \
+	    signoff run signoff/$$1.toml -D $$2 --out build/signoff/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$1.log 2>&1 & \
+	    runs="$$runs $$1:$$!"; \
+	  fi; \
+	  while [ -n "$$runs" ] && { [ "$$run" = last ] || [ $$(echo $$runs | wc -w) -ge $(SIGNOFF_PARALLEL) ]; }; do \
+	    set -- $$runs; \
+	    wait $${1#*:} || status=1; \
+	    cat build/signoff/$${1%%:*}.log; \
+	    shift; runs="$$*"; \
+	  done; \
 	done; \
 	for target in scan-sim reset-xcheck checks final-checks vt-share range-checks spare-checks spare-faults frame-end-checks \
 	  frame-end-faults; do \
