@@ -48,6 +48,8 @@ spare-1                6ff405f  spare,     +11.7     0.0        +10.2  n/a      
 trial-1                b78cf0e  metal      +11.7     0.0        +10.2  n/a       0      15,253
                                 trial,
                                 GDS
+frame-end-1            5cb96a8  metal      +11.7     0.0        +10.2  n/a       0      15,253
+                                ECO, GDS
 =====================  =======  =========  ========  =========  =====  ========  =====  ==========
 
 .. [1] The placer's design area, macros included (14 x 2,793 um2 of SRAM).
@@ -95,6 +97,12 @@ netlist, spare cells included. Its record is ``spare-cells.rst``.
 The trial row is a metal-only change on the layout of spare-1, which uses
 four spare cells and adds none, with the flow's own slacks after routing.
 It is no release. Its record is ``metal-trial.rst``.
+
+The frame-end row is release 1.4, the frame-end flag made in metal alone on
+the layout of spare-1 with one spare cell, with the flow's own slacks after
+routing, which equal spare-1's. Its record is ``frame-end-eco.rst``, and
+``frame_end.png`` shows the four nets that it routed again
+(``make frame-end-image``).
 
 ``final.png`` is the layout picture of spare-1, made by ``flow/image.tcl``
 from the final DEF, ``spare_cells.png`` the same layout with every spare

@@ -11,7 +11,10 @@ configuration ``signoff/sru_trial.toml``. The trial is no release: its
 layout goes into no view, and release 1.3 is unchanged by it. The figures
 come from run trial-1, four threads, made with the stage, the checks and the
 make targets of commit b78cf0e just before that commit, unless a row names
-another run.
+another run. The trial's stage, its make target and its sign-off
+configuration were removed in commit 5cb96a8, when release 1.4's metal-only
+change took their place (run record of the frame-end flag); commit d537bd0
+still has them.
 
 The change
 ----------

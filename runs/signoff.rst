@@ -488,3 +488,55 @@ DEF and final netlist are equal, byte for byte, to those of the working
 build that record run 1.3 signed off, and its hand-off abstract and models
 equal the committed views. Its GDS has the same length and differs only in
 the time stamps of the library header and of the 204 structure headers.
+
+Record run 1.4 (frame-end flag)
+-------------------------------
+
+The frame-end layout (``make frame-end-handoff`` at commit 5cb96a8,
+``runs/frame-end-eco.rst``) was signed off with its own configuration in
+the working checkout to add its rows to ``runs/signoff.csv``::
+
+    signoff run signoff/sru_frame_end.toml -D base=build/sru_spare --out build/signoff/sru_frame_end -j 6 --record
+
+It ended in SIGNOFF PASS, 30 passed in 50 minutes; antenna (no rules in the
+kit), levels (no hardened block inside), faults (none listed) and record
+(written by this run) not applicable. It wrote 16 rows under
+``sru_frame_end``. An earlier start of the same run was stopped by the
+machine's memory limit 17 minutes in, while further DRC samples ran beside
+it, and gave no verdict.
+
+=====================  ===========  ===========
+Figure                 Release 1.3  Release 1.4
+=====================  ===========  ===========
+Cell area (um2)        15,253.2     15,253.2
+Setup slack, SS (ns)   0.024883     0.024882
+Hold slack, FF (ns)    0.01004      0.01004
+Power (mW)             58.22        58.2202
+Wire length (um)       1,104,700    1,104,880
+Synthesis cells        86,108       86,489
+=====================  ===========  ===========
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+           ports, pins, pin_order, outline, placement, base_layers, clock_tree, layer/M8, layer/M9: 0 changes
+   PASS  goals        9 of 9 items passed
+           cells_added : 0 (at most 0)
+           cells_removed : 0 (at most 0)
+           cells_moved : 0 (at most 0)
+           cells_resized : 0 (at most 0)
+   PASS  slack        36 of 36 items passed
+           setup/func/SS : 0.024882 ns, u_cubic.cubic_residual_q[3]$_DFFE_PP_/QN to u_cubic.blk_pixels_q[0]$_DFFE_PP_/D
+           output_setup/func/SS : 0.067008 ns, u_output_link.out_last_q$_DFFE_PP_/QN to out_data[43]
+           hold/func/FF : 0.01004 ns, u_cubic.sum_center_q[0][9]$_DFFE_PP_/QN to u_cubic.sum_near_q[1][10]$_DFFE_PP_/SI
+   PASS  clocks       10 of 10 items passed
+           port_skew/func/SS/clk : 0.024538 ns (at most 0.0357), u_output_link.u_blk_fifo.count[0]$_DFFE_PP_/CLK
+           slew/func/TT : 47.058 ps (at most 60), u_input_link.range_low_q[5]$_DFFE_PP_/CLK
+   PASS  mutants      2 of 2 items passed
+           all : 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+           control : 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   SIGNOFF PASS sru_frame_end: 30 passed; not applicable: antenna, levels, faults, record
+
+The synthesis cell count is that of release 1.4's patched RTL, which the
+size, equivalence and gate-level checks read; the layout's cells are
+release 1.3's, and the frozen check counted 4 nets rerouted.
