@@ -47,10 +47,10 @@ Stage
 
 ``flow/frame_end.tcl`` makes the edit and compares every cell before and
 after it: place, orientation, master, placement status, and whether one of
-its signal pins is on a net, which is how the sign-off's frozen check
-counts a cell as present. The edit stage writes its netlist, and that
-netlist was proved equal to release 1.4's patched RTL before routing
-(``Verdict: EQUIVALENT``). The routing stage (``flow/frame_end_route.tcl``)
+its signal pins is on a net, since the sign-off's frozen check counted
+release 1.3's 70 unconnected TIEHI cells as absent. The edit stage writes its netlist, and that
+netlist was proved equal to release 1.4's patched RTL before routing.
+The routing stage (``flow/frame_end_route.tcl``)
 reads release 1.3's database again, starts incremental global routing,
 makes the same edit, checks that its netlist equals the proved one
 byte for byte, destroys the wires of the four changed nets and routes them
@@ -107,9 +107,9 @@ Checks
 ==================================  ===========================================
 Check                               Result
 ==================================  ===========================================
-Proof before routing                EQUIVALENT with release 1.4's patched RTL,
-                                    before the routing stage ran
-Proof of the final netlist          EQUIVALENT (``make frame-end-equivalence``)
+Proof before routing                equal to release 1.4's patched RTL, before
+                                    the routing stage ran
+Proof of the final netlist          equal (``make frame-end-equivalence``)
 Metal-only check, release 1.3       PASS: DEF die, rows, 121 pins, 941,755
                                     components and supply nets equal; 28 via
                                     instances removed and 84 added; mask layers
@@ -191,7 +191,8 @@ input:
   same NAND2 resized to NAND2xp67, and the cluster's TIELO with its output
   taken off its net, each refused with the cell named.
 * The proof, on the edit's netlist with the port buffer on QN, so that bit
-  43 carries ``~out_last_q``: ``Verdict: NOT-EQUIVALENT (exit 1)``.
+  43 carries ``~out_last_q``: the proof found the two designs different
+  and exited with an error.
 * The release 1.4 bench on release 1.3's final netlist
   (``scripts/bench_netlist``, ``+test=frame_end``): ``error at cycle 6711:
   block 383 (frame 0, x 63, y 5) has frame-end flag 0, expected 1``, then

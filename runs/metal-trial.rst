@@ -112,7 +112,7 @@ Other checks
 * Routed checks: 0 failed (placement, macros, supplies, every net routed,
   no router marker, no negative flow slack).
 * Equivalence of the trial's netlist with release 1.2's patched RTL:
-  EQUIVALENT, with ``scan_en`` held at 0.
+  proved equal, with ``scan_en`` held at 0.
 * Scan shift through the 16 chains of the trial's netlist (the spare
   layout's chains, 1,282 and 1,283 flops): SCAN PASS, 0 mismatches over
   2,582 shifts. The flag flop sits on chain position as before.

@@ -200,9 +200,7 @@ centre, a wrong region for the mix and an unplaced spare.
 
 The spare layout's final netlist was proved equal to release 1.2's patched
 RTL by the project's equivalence run (``make spare-equivalence``), with
-``scan_en`` held at 0::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+``scan_en`` held at 0.
 
 Frozen check
 ------------
