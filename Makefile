@@ -640,7 +640,7 @@ frame-end-faults: frame-end-final
 # The DRC windows of the change: every net whose wires differ between the two final DEFs, as boxes
 # of its new metal, against the windows that the drc runs named in FRAME_DRC checked. The release
 # run's default sample and the further seeds of the run record are the usual list.
-FRAME_DRC ?= build/signoff/$(TOP)_frame_end/drc build/signoff/fe-drc-s4/drc build/signoff/fe-drc-s6/drc
+FRAME_DRC ?= build/signoff/$(TOP)_frame_end/drc $(foreach seed,4 6 8 22 62,build/signoff/fe-drc-s$(seed)/drc)
 .PHONY: frame-end-drc-windows
 $(FRAME)/wire_diff_nets.txt: $(FRAME)/final.def $(SPARE)/final.def scripts/wire_diff.py
 	$(PYTHON) scripts/wire_diff.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SPARE)/final.def $(FRAME)/final.def \

@@ -226,20 +226,23 @@ Seed 4, run in full                         12             19 of 25
 Seed 6, run in full                         10             21 of 25
 Seed 8, run in full                         8              22 of 25
 Seed 22, run in full                        15             23 of 25
+Seed 62, run in full                        14             24 of 25
 ==========================================  =============  ===============
 
 Every run passed: the default seed within record run 1.4, seeds 4 and 6 at
-three jobs in 37 minutes each, and seeds 8 and 22 at two jobs in 53 and 55
-minutes, each with ``PASS  drc  3 of 3 items passed``. The four windows left after seed 6 lie
-over the monitor keep-out, where no cell stands and the port wire and the
-TIELO net cross on M5 to M7. The deck's sample takes a window without cells
-about one time in 30, so seeds 7 to 22 were drawn only to read their
-samples: each was started with ``--only drc --seed N`` and stopped once its
-177 windows were clipped, about 3.5 minutes in, and the window script read
-them. Seed 8 held (21, 13) and seed 22 held (22, 13), and those two were run
-in full. Windows (21, 12) and (22, 12), which the port wire crosses over the
-keep-out at x = 204.5 to 224.0 um, y = 118.0 to 127.9 um, were in none of
-the 19 samples, and are left to the router's own check (0 markers).
+three jobs in 37 minutes each, seeds 8 and 22 at two jobs in 53 and 55
+minutes, and seed 62 at three jobs in 40 minutes, each with ``PASS  drc  3
+of 3 items passed``. The four windows left after seed 6 lie over the
+monitor keep-out, where no cell stands and the port wire and the TIELO net
+cross on M5 to M7. The deck's sample takes a window without cells about one
+time in 30, so further seeds were drawn only to read their samples: each
+was started with ``--only drc --seed N`` and stopped once its 177 windows
+were clipped, about 3.5 minutes in, and the window script read them. Of
+the 44 seeds drawn this way (7 to 37 and 61 to 73), seed 8 held (21, 13),
+seed 22 held (22, 13), and seeds 33 and 62 held (21, 12); seeds 8, 22 and
+62 were run in full. Window (22, 12), which the port wire crosses over the
+keep-out at x = 214.3 to 224.0 um, y = 118.0 to 127.9 um, was in none of
+the 47 samples, and is left to the router's own check (0 markers).
 Running the samples side by side at first ran the machine out of memory
 and stopped the first start of record run 1.4.
 
