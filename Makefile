@@ -273,7 +273,7 @@ signoff/$(TOP).sources.toml: $(FINAL) scripts/power_sources.py
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
-SIGNOFF_RUNS := "$(TOP) layout=$(BUILD)" "$(TOP)_range base=$(BUILD)" "$(TOP)_spare base=$(RANGE)" "$(TOP)_frame_end base=$(SPARE)"
+SIGNOFF_RUNS = "$(TOP) layout=$(BUILD)" "$(TOP)_range base=$(BUILD)" "$(TOP)_spare base=$(RANGE)" "$(TOP)_frame_end base=$(SPARE)"
 signoff: $(GDS) handoff $(PLACED_NETLIST) $(FINAL_NETLIST) signoff/$(TOP).sources.toml
 	status=0; \
 	$(MAKE) --no-print-directory range-handoff THREADS=$(THREADS) || status=1; \
