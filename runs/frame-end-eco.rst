@@ -131,6 +131,10 @@ View check of release 1.4's views   views agree; the abstract equals release
                                     1.3's, the models gain the arcs of
                                     ``out_data[43]``
 Sign-off, record run 1.4            SIGNOFF PASS, 30 passed (below)
+Sign-off, release run 1.4           SIGNOFF PASS, 31 passed, release bars, in
+                                    one ``make signoff`` of releases 1.1 to
+                                    1.4 from a fresh clone of commit 2c5b61b
+                                    (``signoff.rst``, release run 1.4)
 ==================================  ===========================================
 
 The sign-off ran in the working checkout to add the configuration's rows
@@ -262,10 +266,6 @@ What failed on the way
 Not checked
 -----------
 
-* Release 1.4 has not had its release run: the four configurations have
-  not yet been signed off together in one ``make signoff
-  SIGNOFF_FLAGS=--release`` from a fresh clone. Record run 1.4 ran without
-  the release bars.
 * An acknowledgment cannot sit directly before the flagged beat at the
   ports, because no word is accepted between a frame's last pixel and the
   transfer of its last beat. The ``ack_empty`` term of ``out_last_q``'s
@@ -273,7 +273,10 @@ Not checked
   passed the five bench runs that were tried on it.
 * The random-stall run on 1920-wide frames (``+test=stall +seed=3``) is
   out of the sign-off's bench for release 1.4, which takes at most twelve
-  runs, and was not run on the release 1.4 sources.
+  runs. It was run once by hand on release 1.4's patched RTL, after the
+  release run, and passed (case ``line1080``: 11,520 blocks, 581
+  acknowledgments, one frame, bit 43 checked on every beat; ``BENCH PASS``
+  after 231,311 cycles). It was not run on the final netlist.
 * The stage handles a port buffer between the tie and the pin, which
   release 1.3's netlist has. A port driven by a tie directly would stop it
   with an error, and that case was not exercised.

@@ -540,3 +540,114 @@ Synthesis cells        86,108       86,489
 The synthesis cell count is that of release 1.4's patched RTL, which the
 size, equivalence and gate-level checks read; the layout's cells are
 release 1.3's, and the frozen check counted 4 nets rerouted.
+
+Release run 1.4 (clean checkout)
+--------------------------------
+
+The release run of 1.4 was made from a fresh clone of commit 2c5b61b with
+an empty build folder and an empty home folder, as one command. It rebuilt
+release 1.1's synthesis, layout and views, release 1.2's ECO and views,
+release 1.3's spare stage and views and release 1.4's frame-end stage and
+views, ran the sign-off command on the four configurations with the
+release bars, two at a time, and then the project's own checks on the four
+layouts::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_PARALLEL=2 SIGNOFF_FLAGS=--release
+    make signoff exit 0 after 2 h 32 min 46 s, largest process 21.3 GB
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 177 of the die's 884 windows; --seed draws others
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_range: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       8 of 8 items passed
+           note: logic: frozen.except allows 124 changes
+           note: clock_tree: frozen.except allows 74 changes
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_spare: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      3 of 3 items passed
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       9 of 9 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 177 of the die's 884 windows; --seed draws others
+   PASS  goals        9 of 9 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sru_frame_end: 31 passed; not applicable: antenna, levels, faults
+
+The four reports (sign-off version 1.6d) have the release flag set and
+nothing left unrun. Their record checks held each run's figures to the
+rows of ``runs/signoff.csv``, and all matched: setup 0.019087 ns, hold
+0.010058 ns and 57.906 mW on release 1.1's layout, 0.025252 ns, 0.01004 ns
+and 58.106 mW on release 1.2's, 0.024883 ns, 0.01004 ns and 58.22 mW on
+release 1.3's, and 0.024882 ns, 0.01004 ns and 58.22 mW on release 1.4's.
+Release 1.4's frozen check counted 0 changes in ports, pins, pin order,
+outline, placement, base layers, clock tree, M8 and M9, with 0 cells
+added, removed, resized or moved and 4 nets rerouted, and its goals held
+all four counts at 0. Release 1.3's frozen check counted 1,214 cells
+added, 0 removed, 0 resized, 0 moved and 760 nets rerouted, as before.
+Each configuration's DRC ran the deck on the default sample of 177
+windows. Every configuration's mutant run caught 93.3% of all mutants
+and 95% of the control mutants. The changes numbered 7, 27 and 93
+survived in each (release 1.3's draw numbers the first of them 6), and
+mutant 14 was proved equivalent in the runs of releases 1.2 to 1.4; in
+release 1.1's run its proof did not finish, and the check set it aside
+(28 of 30 caught, 1 other proved equivalent).
+
+The project's own checks then passed on the four layouts: ``SCAN PASS``
+through 16 chains on each (2,570, 2,572, 2,582 and 2,582 shifts), the
+four-state reset runs on release 1.1's sources and on the patched sources
+of releases 1.2 and 1.4, the floorplan check with 18 passed on releases
+1.1, 1.2 and 1.4, slices with 5,912 registers and 0 faults after placement
+and on every final layout, SLVT 12.3% of 92,251 cells, 13.3% of 93,579 and
+13.1% of 94,863 (releases 1.3 and 1.4), the spare check (PASS, 70
+clusters, 1,264 cells, 74 flops, 0 used on release 1.3 and 1 used on
+release 1.4, ``spare_21_26_inv3_0``), the spare check's refusal of its three
+bad inputs, and the metal-only check of release 1.4 against release 1.3
+(PASS; masks changed V1, M2 to M7 and V2 to V6 in 241 places, M1
+unchanged once flattened). The release 1.4 bench passed on the final netlist
+(``frame_end``: 7 of 7 frames flagged once, 4 flagged beats held for 40
+cycles) and failed on release 1.3's (block 383, frame 0, x 63, y 5: flag 0,
+expected 1). The frame-end faults target saw a moved, a resized and an
+unconnected spare cell refused by the stage's cell comparison, the inverted
+flag refused by the proof and the spare stage refused by the metal-only
+check. The view check printed ``views agree`` for each release's views.
+
+The clean build's final DEFs, final netlists, scan chain tables, spare
+lists and the frame-end edit's netlist are equal, byte for byte, to those
+of the working build that the record runs signed off, and its hand-off
+abstracts and timing models equal the committed views of each release.
+Release 1.4's GDS has the same length as the working build's and differs
+only in the time stamps of the library header and of the 204 structure
+headers.
+
+A first start of the same command at commit 8c672b2 signed off releases 1.1
+and 1.2 with the same figures, but the Makefile had expanded its list of
+runs before the folders of releases 1.2 and 1.3 were defined, so the spare
+and frame-end configurations were given an empty base folder and stopped
+on missing files::
+
+   error run: files.synth: there is no file /synth/sru.v
+   error run: frozen.start: there is no file /final.def
+   SIGNOFF FAIL sru_spare (not signed off): 25 passed; failed: gatesim, size, equiv, frozen, goals, record; not applicable: antenna, levels, faults
+
+The run was stopped before its own checks, the list was made to expand
+where it is used (commit 2c5b61b), and the release run above was started
+again from a new clone. The list came in with release 1.4's stage (commit
+5cb96a8); no target that CI or the record runs use reads it, so the fault
+first showed here.
