@@ -29,7 +29,8 @@ Port                  Direction  Width  Edge   Function
 ====================  =========  =====  =====  ==============================================
 
 A transfer takes place at a rising edge of ``clk`` where valid and ready are
-both high. ``scan_en`` must be held low in functional operation, and
+both high. A source may lower ``in_valid``, or change ``in_data``, before its
+word is accepted. ``scan_en`` must be held low in functional operation, and
 ``scan_out`` is then low. The scan chains are stitched in the layout: chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` through the flops that the
 chain table of the layout lists in order, with the inversions it gives. In
@@ -65,7 +66,9 @@ computes the remaining blocks with replicated bottom rows and right columns,
 and returns to idle once every block of the frame has been transferred on the
 output link and every acknowledgment queued before the drain has been sent.
 
-Malformed input never hangs the block and never affects a later frame.
+Malformed input never hangs the block. A frame that lacks its last-of-frame
+pixel takes the following pixels as its own, first-of-frame flags included,
+up to the next pixel flagged last-of-frame.
 
 =========================================  ==========================================================
 Input                                      Response
@@ -86,13 +89,18 @@ Input timing
 ------------
 
 ``in_ready`` is low in the cycle after every acceptance, and stays low until
-the word held in the input register has been handled. Inside a frame it rises
-again only when the luma store can take the next pixel, and never earlier
-than 8 cycles after the previous acceptance, so pixels of a frame are
-accepted at least one slot (8 cycles) apart. From the acceptance
-of the last-of-frame pixel it stays low until the block is idle. While the
-acknowledgment queue is full it stays low. ``in_ready`` is also gated by
-``rst_n`` directly, so it is low in every cycle where ``rst_n`` is low.
+the word held in the input register has been handled. While the block is
+idle, ``in_ready`` is high except in the cycle after an acceptance and while
+the acknowledgment queue is full. Inside a frame it rises again only when the
+luma store can take the next pixel, and never earlier than 8 cycles after the
+previous acceptance, so pixels of a frame are accepted at least one slot
+(8 cycles) apart. From the acceptance of the last-of-frame pixel it stays low
+until the block is idle. After the drain it rises in the second cycle after
+the transfer of the frame's last block. While the acknowledgment queue is
+full it stays low. With ``out_ready`` held low from idle, the block takes
+four acknowledged words, or five offered back to back, before ``in_ready``
+stays low. ``in_ready`` is also gated by ``rst_n`` directly, so it is low in
+every cycle where ``rst_n`` is low.
 
 Configuration registers
 -----------------------
@@ -272,10 +280,14 @@ the cubic value plus its residual, limited to 0 .. 1023.
 Throughput and latency
 ----------------------
 
-The block accepts one pixel every 8 cycles, sustained, at any ``LAYERS``.
-The output block for input position ``(x, y)`` is transferred within
-``(LAYERS + 1) x P + 160`` cycles of the acceptance of pixel ``(x, y)``,
-with ``out_ready`` held high, where ``P`` is the input line period (the
-cycles between the acceptance of the first pixels of consecutive rows).
+With ``out_ready`` held high, the pixels of a frame offered back to back,
+with no other word between them, are accepted exactly 8 cycles apart, at any
+``LAYERS``. The output block for input position ``(x, y)`` is transferred
+within ``(LAYERS + 1) x P + 160`` cycles of the acceptance of pixel
+``(x, y)``, with ``out_ready`` held high, for a source that paces the pixels
+of every row evenly at 9.43 cycles a pixel (the 1080p60 rate) or faster.
+``P`` is the input line period (the cycles between the acceptance of the
+first pixels of consecutive rows). A padded position counts as accepted one
+slot after the position before it.
 The testbench takes ``P`` as the mean line period of the frame, and for a
 frame of one row as ``8 W``.

@@ -220,7 +220,9 @@ Pipeline timing and latency
 
 The output block for input position ``(x, y)`` must be transferred within
 ``(LAYERS + 1) x P + 160`` cycles of the pixel's acceptance, where ``P`` is
-the input line period. Output ``(x, y)`` depends on input
+the input line period, with ``out_ready`` held high, for a source that paces
+the pixels of every row evenly at 9.43 cycles a pixel (the 1080p60 rate) or
+faster. Output ``(x, y)`` depends on input
 ``(x + LAYERS + 1, y + LAYERS + 1)``, so the look-ahead takes
 ``LAYERS + 1`` pixel periods of the 160 cycles: 32 cycles at full rate and
 38 for a 1080p60 source paced evenly at the 148.5 MHz pixel clock
