@@ -98,9 +98,9 @@ previous acceptance, so pixels of a frame are accepted at least one slot
 until the block is idle. After the drain it rises in the second cycle after
 the transfer of the frame's last block. While the acknowledgment queue is
 full it stays low. With ``out_ready`` held low from idle, the block takes
-four acknowledged words, or five offered back to back, before ``in_ready``
-stays low. ``in_ready`` is also gated by ``rst_n`` directly, so it is low in
-every cycle where ``rst_n`` is low.
+four or five acknowledged words before ``in_ready`` stays low, five when
+they are offered back to back. ``in_ready`` is also gated by ``rst_n``
+directly, so it is low in every cycle where ``rst_n`` is low.
 
 Configuration registers
 -----------------------
@@ -236,10 +236,10 @@ Reset
 ``rst_n`` is sampled at every rising edge of ``clk`` and must be driven
 synchronously to it. It must stay low for at least 8 consecutive rising
 edges. Shorter pulses leave the block in an undefined state. While it is low
-and for two cycles after it rises, both ``in_ready`` and ``out_valid`` are
-low. After a reset the block is idle, holds no frame, no queued
-acknowledgment and no output beat, and every configuration register is at its
-reset value. A word can be offered in the first cycle after ``rst_n`` rises;
+and in the first three cycles with it high, both ``in_ready`` and
+``out_valid`` are low. After a reset the block is idle, holds no frame, no
+queued acknowledgment and no output beat, and every configuration register is
+at its reset value. A word can be offered in the first cycle after ``rst_n`` rises;
 it is accepted once ``in_ready`` rises.
 
 Function
